@@ -353,28 +353,52 @@ Q1.15). P column j is in memory j mod 4, entry (i, j) at address
 i * (TAPS/4) + (j div 4).
 
 After the swap at boundary S with window W, update u = 0, 1, ... uses
-estimate n_u = S + u * SPAN, as long as u * SPAN + SPAN <= W. SPAN is 96,
-160 or 256 samples at 8, 12 or 16 taps. With W = 144 and 12 taps there is no
-update. Update u takes the regressor of estimate n_u and the residual of
-receive sample n_u, computes the coefficient change, updates P, and applies
-the change to the active and correction sets at the start of estimate
-n_u + SPAN. A swap at an estimate in (n_u, n_u + SPAN], a restart, or a
-missing residual drops the coefficient change. P is always updated.
+estimate n_u = S + 16 + u * SPAN, as long as 16 + (u + 1) * SPAN <= W.
+SPAN is 96, 160 or 256 samples at 8, 12 or 16 taps, which covers the
+residual delay and the longest update even when every cycle carries a
+sample. With W = 576 and 12 taps there are three updates. With W = 144 there
+is none.
 
-The arithmetic, with u the regressor, e the residual and L the forgetting
-shift (``RLS_CONTROL``):
+Update u takes the regressor of estimate n_u and the residual of receive
+sample n_u, updates P, and applies the coefficient change to the active and
+correction sets at the start of estimate n_u + SPAN. A swap at an estimate
+in (n_u, n_u + SPAN], a restart, or a residual that has not arrived by then
+drops the coefficient change, which is counted. P is always updated, because
+it does not depend on the coefficients. With updates disabled in
+``RLS_CONTROL`` no update starts.
+
+The engine has four complex multiply-accumulate units. Each multiplies a
+32-bit complex operand by an 18-bit complex or real operand exactly and
+accumulates exactly. With u[j] the regressor, e the residual, L the
+forgetting shift and lambda = 1 - 2^-L:
 
 .. code-block:: text
 
-   (arithmetic of g = P u, the denominator, the reciprocal, the gain k,
-   the P update and the coefficient change: defined by the model author
-   in this section, with the widths that the hardware uses)
+   g[i]  = sat(round(sum over j of P[i][j] * u[j], 15), 32)         Q8.24
+   acc   = sum over i of (u_i[i] * g_i[i] + u_q[i] * g_q[i])         Re(u^H g)
+   den   = round(acc, 15) + 2^24 - 2^(24-L)                           Q16.24
+   den   = min(max(den, 2^20), 2^40 - 1)
+   sh    = leading zeros of den in 40 bits                            0 to 19
+   r     = min(floor(2^56 / (den << sh)), 2^17 - 1)                   17 bits
+   k[i]  = sat(round(g[i] * r, 32 - sh), 32)                          Q8.24
+   z     = largest shift (0 to 14) with every g component << z in 32 bits
+   v[j]  = sat(round(g[j] << z, 14), 18)
+   T     = round(k[i] * conj(v[j]), 10 + z)                           per component
+   P'    = sat(P[i][j] - T, 32)                                       per component
+   P[i][j] = sat(P' + round(P', L), 32)                               divides by lambda
+   d[t]  = sat(round(conj(k[t]) * e, 24), 16)                          coefficient change
+   active[t]     = sat(active[t] + d[t], 16)
+   correction[t] = sat(correction[t] + d[t], 16)
+
+``round`` of a complex value rounds each component. The reciprocal is a
+restoring division, one quotient bit per cycle. Every update of P reads the
+P written by the one before.
 
 P is set to P_INIT times the identity after reset and on a restart command
 (``RLS_CONTROL``), which takes TAPS * TAPS / 4 clk_d4 cycles. No update
 starts before that finishes. The longest update, in clk_d4 cycles from the
-arrival of the residual to the ready coefficient change, is kept in
-``RLS_MAX_CYCLES``; it must be at most 200 * TAPS^2 / 144.
+capture of the regressor to the last P write with the coefficient change
+ready, is kept in ``RLS_MAX_CYCLES``; it must be at most 200 * TAPS^2 / 144.
 
 Control port and registers
 --------------------------
