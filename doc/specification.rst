@@ -153,6 +153,7 @@ exactly one edge, E0. A restart is ignored by a domain in reset. A restart:
 * numbers transmit and receive samples afresh (below),
 * clears the basis delay line of the kernel,
 * sets the sample index to 0 and marks it valid,
+* clears the classifier's running statistics (the latched ones stay),
 * empties the scheduler queue and cancels any prepared swap,
 * cancels a pending RLS coefficient write and the rest of the current
   window (a P update in progress completes),
@@ -286,7 +287,9 @@ An accepted message is queued if both hold, with LEAD = 64:
   where S_last is the newest queued boundary.
 
 Otherwise it is rejected and counted. The first rule is checked again when
-the message reaches the head of the queue and before the blender claims it.
+the message reaches the head of the queue and before the blender claims it,
+with i as sampled at the clk_d4 edge at which it reaches the head: the edge
+that queues it, or the swap that removes the message ahead.
 
 The blender claims the head message, asks the classifier for the selection
 at the message's amplifier state, reads sets A and B from the bank and
@@ -302,14 +305,14 @@ keeps the sum of p16, the sample count, the peak p16 and a histogram of 16
 amplitude bins. Sample x falls in bin b, the number of thresholds
 T_j = j^2 * 128 (j = 1 .. 15) that p16 reaches (p16 >= T_j), so bin b
 covers amplitudes from b/16 to (b+1)/16 of full scale. Counters saturate at
-2^16 - 1.
+2^16 - 1, and the sum takes only the samples that the count takes.
 
 At a swap, the statistics of the closing symbol are latched, and the mean
 power ``mean = floor(sum / count)`` (0 for an empty symbol) is computed. The
 power class is the number of thresholds ``CLASS_T1`` to ``CLASS_T3`` that
 the mean reaches. The selection for the next boundary is entry
 ``class * 16 + amp_state`` of the 64-entry selection table: set A, set B and
-weight w (0 to 256). A selection requested before the first latched symbol
+weight w. A weight field above 256 is taken as 256. A selection requested before the first latched symbol
 uses class 0.
 
 Kernel bank and blender
@@ -363,8 +366,14 @@ Update u takes the regressor of estimate n_u and the residual of receive
 sample n_u, updates P, and applies the coefficient change to the active and
 correction sets at the start of estimate n_u + SPAN. A swap at an estimate
 in (n_u, n_u + SPAN], a restart, or a residual that has not arrived by then
-drops the coefficient change, which is counted. P is always updated, because
-it does not depend on the coefficients. With updates disabled in
+drops the coefficient change, which is counted. Only a residual from which
+its estimate was subtracted is used, so a receive sample that missed its
+estimate, or any sample while cancellation is disabled, also drops the
+change. P is always updated, because
+it does not depend on the coefficients. A swap ends the schedule of the
+previous boundary, so none of its updates at or after the swap starts. An
+update is not started either when the previous one started fewer than SPAN
+estimates before it. With updates disabled in
 ``RLS_CONTROL`` no update starts.
 
 The engine has four complex multiply-accumulate units. Each multiplies a
@@ -385,12 +394,20 @@ forgetting shift and lambda = 1 - 2^-L:
    v[j]  = sat(round(g[j] << z, 14), 18)
    T     = round(k[i] * conj(v[j]), 10 + z)                           per component
    P'    = sat(P[i][j] - T, 32)                                       per component
-   P[i][j] = sat(P' + round(P', L), 32)                               divides by lambda
+   P[i][j] = sat(P' - round(P', L) + D, 32)                           D = round(P_INIT, L) on the real diagonal, else 0
    d[t]  = sat(round(conj(k[t]) * e, 24), 16)                          coefficient change
    active[t]     = sat(active[t] + d[t], 16)
    correction[t] = sat(correction[t] + d[t], 16)
 
-``round`` of a complex value rounds each component. The reciprocal is a
+``round`` of a complex value rounds each component.
+
+The last step lets P leak toward P_INIT times the identity instead of
+dividing it by lambda. Plain division by lambda winds P up in the weakly
+excited directions (the third- and fifth-order taps) until entries saturate,
+and the rounding asymmetry of k and v grows with it, so the model's OFDM
+runs failed after about 140 symbols at L = 6. With the leak, P stays bounded
+by P_INIT on the diagonal and the same runs stayed stable over 1,500
+updates. The reciprocal is a
 restoring division, one quotient bit per cycle. Every update of P reads the
 P written by the one before.
 
