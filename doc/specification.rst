@@ -406,8 +406,9 @@ dividing it by lambda. Plain division by lambda winds P up in the weakly
 excited directions (the third- and fifth-order taps) until entries saturate,
 and the rounding asymmetry of k and v grows with it, so the model's OFDM
 runs failed after about 140 symbols at L = 6. With the leak, P stays bounded
-by P_INIT on the diagonal and the same runs stayed stable over 1,500
-updates. The reciprocal is a
+by P_INIT on the diagonal: the model's long-run test holds 1,500 updates on
+an OFDM reference at L = 3 and 6 without saturation, and fails with plain
+division by lambda. The reciprocal is a
 restoring division, one quotient bit per cycle. Every update of P reads the
 P written by the one before.
 

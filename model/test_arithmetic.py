@@ -324,3 +324,17 @@ def test_p_stays_hermitian_within_rounding():
                     for i in range(taps) for j in range(taps))
         assert error <= bound
     assert bound < 0.01 * max(p[i][i][0] for i in range(taps))
+
+
+@pytest.mark.parametrize("shift, rms", [(6, 8000.0), (6, 16000.0), (3, 8000.0)])
+def test_p_stays_bounded_over_long_run(shift, rms):
+    taps, p_init = 12, 1 << 28
+    tx = ofdm(2 * 1500 * 50 + 100, rms, 7)
+    terms = [basis(x) for x in tx]
+    p = p_identity(taps, p_init)
+    for update in range(1500):
+        step = rls_update(p, regressor(terms, 10 + update * 50, taps), shift, p_init)
+        assert (1 << 20) < step.den
+        p = step.p
+    assert max(abs(c) for row in p for entry in row for c in entry) < (1 << 31) - 1
+    assert max(p[i][i][0] for i in range(taps)) <= p_init
