@@ -404,8 +404,7 @@ forgetting shift and lambda = 1 - 2^-L:
 The last step lets P leak toward P_INIT times the identity instead of
 dividing it by lambda. Plain division by lambda winds P up in the weakly
 excited directions (the third- and fifth-order taps) until entries saturate,
-and the rounding asymmetry of k and v grows with it, so the model's OFDM
-runs failed after about 140 symbols at L = 6. With the leak, P stays bounded
+and the rounding asymmetry of k and v grows with it. With the leak, P stays bounded
 by P_INIT on the diagonal: the model's long-run test holds 1,500 updates on
 an OFDM reference at L = 3 and 6 without saturation, and fails with plain
 division by lambda. The reciprocal is a
