@@ -280,6 +280,7 @@ module sic #(
         .clk             (clk_d4_classify),
         .rst_n           (rst_d4_n),
         .restart         (restart),
+        .scan_en         (scan_en),
         .start_valid     (start_valid),
         .start_power_0   (start_power_0),
         .start_power_1   (start_power_1),
@@ -308,6 +309,7 @@ module sic #(
     sic_bank #(.TAPS(TAPS)) u_bank (
         .clk                (clk_d4_bank),
         .rst_n              (rst_d4_n),
+        .scan_en            (scan_en),
         .blend_read_request (blend_read_request),
         .blend_read_set     (blend_read_set),
         .blend_read_done    (blend_read_done),
