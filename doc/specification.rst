@@ -277,8 +277,12 @@ A scheduler message is one 32-bit word:
 
 The current sample index i is the number of the next estimate to start. A
 message is accepted when ``sched_valid`` and ``sched_ready`` are both high
-on a clk_d4 edge. ``sched_ready`` is high when the queue (depth 2) has room,
-the domain is out of reset and the index is valid.
+on a clk_d4 edge. ``sched_ready`` is a register. It is high when the queue
+(depth 2) has room, the domain is out of reset and the index is valid. A
+message is checked in the cycle after it is taken and holds its place in
+the queue during that cycle, so after a message is taken into a queue that
+holds one entry, ``sched_ready`` is low for one cycle even if the message is
+then rejected.
 
 An accepted message is queued if both hold, with LEAD = 64:
 

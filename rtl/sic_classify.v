@@ -26,27 +26,28 @@ module sic_classify (
 
     localparam [15:0] COUNT_FULL = 16'hFFFF;
 
-    // capture from the kernel and the blender
+    // capture from the kernel
     // start_power_* come from clk_core with one core cycle to spare, so they
-    // are registered before any logic; swap and restart are delayed with them
+    // are registered before any logic; restart is delayed with them
     reg        pair_valid;
     reg [15:0] pair_power_0;
     reg [15:0] pair_power_1;
-    reg        symbol_end;
     reg        restart_seen;
+
+    // the blender registers swap_event at the edge that samples the start of
+    // estimate S, so it already lines up with the registered pair
+    wire symbol_end = swap_event;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             pair_valid   <= 1'b0;
             pair_power_0 <= 16'd0;
             pair_power_1 <= 16'd0;
-            symbol_end   <= 1'b0;
             restart_seen <= 1'b0;
         end else begin
             pair_valid   <= start_valid;
             pair_power_0 <= start_power_0;
             pair_power_1 <= start_power_1;
-            symbol_end   <= swap_event;
             restart_seen <= restart;
         end
     end

@@ -41,10 +41,14 @@ module sic_clkgen #(
         phase_ref <= phase_ref_next;
     end
 
+    // a pulse sampled in reset blocks the next edge, which belongs to the
+    // phase that is about to be replaced
+    wire load_now = sync_pulse && !rst_n;
+
     // divider gate enables, one register per gate
     always @(posedge clk) begin
-        d2_enable <= phase_next[0];
-        d4_enable <= {D4_GATES{phase_next == 2'd3}};
+        d2_enable <= phase_next[0] && !load_now;
+        d4_enable <= {D4_GATES{phase_next == 2'd3 && !load_now}};
         d2_tick   <= d2_enable;
         d4_tick   <= d4_enable[0];
     end
