@@ -160,6 +160,12 @@ exactly one edge, E0. A restart is ignored by a domain in reset. A restart:
 * leaves the active, correction and stored sets, the table and all
   configuration unchanged.
 
+An estimate start, swap or coefficient change sampled at E0 itself belongs
+to the old numbering and is not acted on. A receive sample captured at E0 is
+sample 0 and, having no estimate yet, counts as missed. A message taken at
+E0 is checked against index 0 with an empty queue, and a queued message
+discarded by the restart stays counted as accepted.
+
 In ``shift`` mode (``test_mode`` = 1) every divider gate passes every
 clk_core pulse, clk_fab is replaced by clk_core through ``sic_clock_mux``,
 and the reset synchronizers pass ``rst_n`` straight through.
@@ -290,10 +296,13 @@ An accepted message is queued if both hold, with LEAD = 64:
 * when the queue is not empty, (S - S_last) mod 2^16 lies in [LEAD, 2^15),
   where S_last is the newest queued boundary.
 
-Otherwise it is rejected and counted. The first rule is checked again when
-the message reaches the head of the queue and before the blender claims it,
-with i as sampled at the clk_d4 edge at which it reaches the head: the edge
-that queues it, or the swap that removes the message ahead.
+Otherwise it is rejected and counted. The first rule is checked again at
+the head of the queue, first with i as sampled at the clk_d4 edge at which
+the message reaches the head (the edge that queues it, or the swap that
+removes the message ahead), then with the current i in every cycle until the
+blender claims it. The blender claims an idle head in the cycle after it
+arrives, so the later checks matter only while it finishes a cancelled
+request.
 
 The blender claims the head message, asks the classifier for the selection
 at the message's amplifier state, reads sets A and B from the bank and
@@ -329,7 +338,7 @@ Taps at or above TAPS are stored as written and never used.
 Control-port writes go to a staging buffer of 16 taps. A commit writes both
 banks at address s in one clk_d4 cycle, so a blend read sees a set wholly
 old or wholly new. The blender has priority on the bank port, and a
-control-port bank access waits at most 4 clk_d4 cycles for it.
+control-port bank access waits at most 1 clk_d4 cycle for it.
 
 For every tap, the shadow set is
 
@@ -369,8 +378,11 @@ is none.
 Update u takes the regressor of estimate n_u and the residual of receive
 sample n_u, updates P, and applies the coefficient change to the active and
 correction sets at the start of estimate n_u + SPAN. A swap at an estimate
-in (n_u, n_u + SPAN], a restart, or a residual that has not arrived by then
-drops the coefficient change, which is counted. Only a residual from which
+in (n_u, n_u + SPAN], a restart, or a residual that has not arrived by the
+end of the P update drops the coefficient change, which is counted. So does
+an update that would finish more than SPAN - 8 clk_d4 cycles after its
+regressor was captured, which keeps every change ahead of estimate
+n_u + SPAN. Only a residual from which
 its estimate was subtracted is used, so a receive sample that missed its
 estimate, or any sample while cancellation is disabled, also drops the
 change. P is always updated, because
@@ -424,9 +436,10 @@ ready, is kept in ``RLS_MAX_CYCLES``; it must be at most 200 * TAPS^2 / 144.
 Control port and registers
 --------------------------
 
-The AHB-Lite slave accepts 32-bit word accesses (``ahb_hsize`` = 2); any
-other size, and an unmapped address, gets an ERROR response. Every register
-except ``ID`` lives in the clk_d4 domain and is reached through a
+The AHB-Lite slave accepts aligned 32-bit word accesses (``ahb_hsize`` = 2).
+Any other size, an unaligned or unmapped address (``ahb_haddr[15]`` = 1
+among them) and a write to a read-only register get an ERROR response. Every
+register except ``ID`` and ``CAPABILITY`` lives in the clk_d4 domain and is reached through a
 request-and-acknowledge handshake, with ``ahb_hreadyout`` low until the
 access completes. While ``rst_n`` holds the clk_d4 domain in reset, such an
 access gets an ERROR response. The register map is in the interface
@@ -452,5 +465,6 @@ that cycle ``cfg_read_data`` holds the read value and ``cfg_error`` is high
 for an address that the unit does not map, or a write to a read-only
 register. ``cfg_select`` is then low for at least one cycle. A unit may take
 any bounded number of cycles, and must complete an access that starts while
-its other work is busy (the bank within 4 cycles, P reads within one update).
+its other work is busy (the bank within 1 cycle, P reads after at most one
+update and one requested P initialisation).
 A unit's ``cfg_done`` and ``cfg_error`` are low while it is not selected.

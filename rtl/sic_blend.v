@@ -218,7 +218,10 @@ module sic_blend #(
     (* keep *)
     wire change_armed = swap_armed | delta_armed;
 
-    wire swap_now = start_valid & swap_armed;
+    // a start sampled together with restart belongs to the old numbering,
+    // and the kernel drops it, so nothing is applied at it
+    wire start_now = start_valid & ~restart;
+    wire swap_now  = start_now & swap_armed;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -229,8 +232,8 @@ module sic_blend #(
             swap_window <= 12'd0;
         end else begin
             swap_event  <= swap_now;
-            miss_event  <= start_valid & miss_armed;
-            delta_taken <= start_valid & delta_armed;
+            miss_event  <= start_now & miss_armed;
+            delta_taken <= start_now & delta_armed;
             if (swap_now) begin
                 swap_index  <= head_index;
                 swap_window <= head_window;
@@ -244,8 +247,8 @@ module sic_blend #(
     wire       store       = access & cfg_write;
     wire       clear_now   = store & (offset == BLEND_CONTROL) & cfg_write_data[0];
 
-    wire active_load     = ~rst_n | (start_valid & change_armed);
-    wire correction_load = ~rst_n | clear_now | (start_valid & delta_only);
+    wire active_load     = ~rst_n | (start_now & change_armed);
+    wire correction_load = ~rst_n | clear_now | (start_now & delta_only);
     wire shadow_load     = ~rst_n | capture_a | mixing;
     wire work_load       = ~rst_n | capture_b | mixing;
 

@@ -4,7 +4,7 @@ module sic_sched (
     input             restart,
     input      [31:0] sched_data,
     input             sched_valid,
-    output reg        sched_ready,
+    output            sched_ready,
     input             start_valid,
     input      [15:0] start_index,
     input             index_valid,
@@ -37,6 +37,12 @@ module sic_sched (
             in_lead_window = (distance >= LEAD) && (distance < 16'h8000);
         end
     endfunction
+
+    // the register alone would still show ready in the first cycle of a
+    // reset, so the reset closes the port at once
+    reg ready_held;
+
+    assign sched_ready = ready_held & rst_n;
 
     // port and crossing registers
     reg [31:0] message;
@@ -140,7 +146,7 @@ module sic_sched (
             claimed       <= 1'b0;
             promoted      <= 1'b0;
             promote_index <= 16'd0;
-            sched_ready   <= 1'b0;
+            ready_held    <= 1'b0;
         end else begin
             valid_0 <= after_valid | arrival_queued;
             valid_1 <= after_tail | (after_valid & arrival_queued);
@@ -158,7 +164,7 @@ module sic_sched (
 
             // a message taken at this edge counts as queued, since it is
             // checked only in the next cycle
-            sched_ready <= (index_known | restart_sampled) & kernel_index_valid &
+            ready_held <= (index_known | restart_sampled) & kernel_index_valid &
                            ~level_next[1] & ~(level_next[0] & handshake);
         end
     end
