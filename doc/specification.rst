@@ -73,9 +73,13 @@ The wrappers ``sic_clock_gate``, ``sic_clock_mux``, ``sic_sync``,
 ``sic_reset_sync``, ``sic_sram_64x256`` and ``sic_sram_64x64`` hold every
 cell and macro detail.
 
-The parameter ``TAPS`` (8, 12 or 16, default 12) sets the number of complex
-kernel taps. It is a multiple of 4, because each of the TAPS/4 kernel
-multipliers serves four taps.
+The parameter ``TAPS`` (8, 12 or 16) sets the number of complex kernel taps.
+It is a multiple of 4, because each of the TAPS/4 kernel multipliers serves
+four taps. The block is built with TAPS = 8, the size that comes nearest the
+planned 50,000 instances: the first full synthesis gave 104,341 logic cells
+at 8 taps, 115,791 at 12 and 125,392 at 16, each with six macros. The RLS
+engine's four exact 32 x 18 complex multiply-accumulate units do not scale
+with TAPS and are about half of every figure.
 
 Number formats
 --------------
@@ -372,8 +376,9 @@ After the swap at boundary S with window W, update u = 0, 1, ... uses
 estimate n_u = S + 16 + u * SPAN, as long as 16 + (u + 1) * SPAN <= W.
 SPAN is 96, 160 or 256 samples at 8, 12 or 16 taps, which covers the
 residual delay and the longest update even when every cycle carries a
-sample. With W = 576 and 12 taps there are three updates. With W = 144 there
-is none.
+sample. At 8 taps a 576-sample window gets five updates and a 144-sample
+window one, whose change lands at S + 112. At 12 taps they get three and
+none.
 
 Update u takes the regressor of estimate n_u and the residual of receive
 sample n_u, updates P, and applies the coefficient change to the active and

@@ -1,5 +1,5 @@
 module sic #(
-    parameter TAPS = 12
+    parameter TAPS = 8
 ) (
     input         clk_core,
     input         clk_fab,

@@ -15,7 +15,7 @@ sys.path.insert(0, ROOT)
 from model import sic_model as model  # noqa: E402
 from model import sic_signal as signal  # noqa: E402
 
-TAPS = 12
+TAPS = 8
 SPAN = model.SPAN[TAPS]
 MAGIC = 0x51C0CA5E
 RATE_STEP = 49152
@@ -1261,9 +1261,10 @@ def run_window():
     case.message(e0 + 20, 200, 0, 576)
     for n in range(1, 4):
         case.message(e0 + 200 + symbol * (n - 1) + 100, 200 + symbol * n, n % 2, 144)
-    case.read(RLS_UPDATES, when=e0 + 200 + symbol + 300)
-    case.read(RLS_DROPPED)
+    # counters are expected at their values for the whole epoch, so they are
+    # read only once the last window's update has finished
     case.read(RLS_UPDATES, when=e0 + 200 + 3 * symbol + 300)
+    case.read(RLS_DROPPED)
     case.read_status(when=stop + 300)
     case.end(case.clock + 4)
     return case
