@@ -38,7 +38,9 @@ fix or the reason for none, and the testbench run (``tb/sic_tb.v``,
        cycles into the useful symbol.
      - medium
      - Updates are scheduled by estimate number and start only while the
-       window holds the whole update span. A 144-sample window gets none.
+       window holds the whole update span, so every change lands inside its
+       window (at 8 taps a 144-sample window holds one update, whose change
+       lands at S + 112).
      - ``window144``
    * - 4
      - A blend reads a set half rewritten over the control port (new taps 0
