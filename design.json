@@ -80,7 +80,8 @@
       "+test=window144",
       "+test=swap_p",
       "+test=underflow",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=test_mode +period_ns=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -125,9 +125,9 @@ In ``shift`` mode (``test_mode`` = 1) all ports except the clocks and
 In both modes the budgets assume a BUFx4_ASAP7_75t_R driving each input and
 a 4 fF load on each output.
 
-``res_data``, ``res_valid``, ``sched_ready`` and ``ahb_hresp`` come straight
-from registers, and ``ahb_hreadyout`` and ``ahb_hrdata`` pass one level of
-decode after theirs. In the RTL ``scan_out`` is tied low, because the chains
+``res_data``, ``res_valid`` and ``ahb_hresp`` come straight from registers.
+``sched_ready`` is its register gated by the clk_d4 reset, and
+``ahb_hreadyout`` and ``ahb_hrdata`` pass one level of decode after theirs. In the RTL ``scan_out`` is tied low, because the chains
 are stitched after placement.
 
 Transmit reference
@@ -214,7 +214,7 @@ A message is taken at a clk_d4 rising edge at which ``sched_valid`` and
      - ``window``
      - cyclic-prefix length W of the new symbol, in samples
 
-``sched_ready`` is a register. It is low while the clk_d4 domain is in reset
+``sched_ready`` is a register, gated by the clk_d4 reset. It is low while the clk_d4 domain is in reset
 and until the clk_d4 edge after the first restart that follows ``rst_n``.
 From then on its value in the cycle after an edge follows from the queue as
 it stands after that edge. A message taken at the edge is not yet in the
@@ -388,7 +388,7 @@ are ignored on write.
    * - 0x0004
      - CAPABILITY
      - RO
-     - 0x0002400C
+     - 0x00024008
      - [7:0] TAPS, [15:8] number of sets (64), [23:16] queue depth (2)
    * - 0x1000
      - RX_CONTROL
@@ -839,9 +839,8 @@ At the ports, ``rst_n`` has these effects.
 
 * ``res_valid`` is low, and receive samples taken while the clk_d4 domain is
   in reset are dropped without a residual.
-* ``sched_ready`` is low. It falls no later than the first clk_d4 edge at
-  which the reset acts, and a message taken at that edge is discarded
-  uncounted.
+* ``sched_ready`` is low from the clk_d4 edge at which the synchronized
+  reset asserts, so no message is taken while the domain is in reset.
 * Transmit samples are dropped.
 * ``ID`` and ``CAPABILITY`` answer OKAY. Any other access answers ERROR while
   the clk_d4 domain is in reset, and so does an access whose request is up

@@ -34,6 +34,7 @@ module sic_tb;
     reg         clk_core;
     reg         clk_fab;
     reg         rst_n;
+    reg         test_mode;
     reg         sync_pulse;
     reg  [31:0] tx_data;
     reg         tx_valid;
@@ -59,12 +60,16 @@ module sic_tb;
     // single slave, so the bus ready is the slave's own
     wire ahb_hready = ahb_hreadyout;
 
+    // in test mode clk_core replaces clk_fab inside the block
+    wire bus_clock = test_mode ? clk_core : clk_fab;
+    real bus_settle;
+
     sic dut (
         .clk_core      (clk_core),
         .clk_fab       (clk_fab),
         .rst_n         (rst_n),
         .sync_pulse    (sync_pulse),
-        .test_mode     (1'b0),
+        .test_mode     (test_mode),
         .scan_en       (1'b0),
         .scan_in       (8'd0),
         .scan_out      (scan_out),
@@ -144,6 +149,7 @@ module sic_tb;
     reg        last_sched_ready;
     reg        watch_outputs;
     reg        d4_edge_seen;
+    reg        d4_phase_seen;
 
     // +keep_going lists every failure of a run instead of stopping at the first
     integer errors;
@@ -168,10 +174,12 @@ module sic_tb;
         forever #(period_ns / 2.0) clk_core = ~clk_core;
     end
 
+    // held still in test mode
     initial begin
         clk_fab = 1'b0;
         #1.3;
-        forever #2.5 clk_fab = ~clk_fab;
+        while (!test_mode)
+            #2.5 clk_fab = ~clk_fab;
     end
 
     // divider phase from the bench's own sync pulses
@@ -184,20 +192,28 @@ module sic_tb;
     reg [1:0] phase_next;
     reg       d2_edge;
     reg       d4_edge;
+    reg       d4_phase_edge;
     integer   core_edges;
 
     always @(posedge clk_core) begin
         reset_stage <= !rst_n;
         core_reset  <= reset_stage;
 
-        if (sync_seen && core_reset)
+        if (sync_seen && (test_mode ? !rst_n : core_reset))
             phase_next = 2'd1;
         else if (model_phase == model_ref || model_phase != 2'd0)
             phase_next = model_phase + 2'd1;
         else
             phase_next = model_phase;
-        d4_edge = phase_known && phase_next == 2'd0 && model_phase != 2'd0;
+        d4_phase_edge = phase_known && phase_next == 2'd0 && model_phase != 2'd0;
         d2_edge = phase_known && phase_next[0] == 1'b0 && phase_next != model_phase;
+        d4_edge = d4_phase_edge;
+
+        // the divider gates pass every core pulse in test mode
+        if (test_mode && phase_known) begin
+            d2_edge = 1'b1;
+            d4_edge = 1'b1;
+        end
 
         model_ref   <= sync_seen ? 2'd1 : model_ref + 2'd1;
         model_phase <= phase_next;
@@ -274,7 +290,8 @@ module sic_tb;
     // edge bookkeeping at each core edge, ahead of the drivers
     always @(posedge clk_core) begin
         #0.001;
-        d4_edge_seen = d4_edge;
+        d4_edge_seen  = d4_edge;
+        d4_phase_seen = d4_phase_edge;
         if (d4_edge) begin
             if (streams_on)
                 cycle = cycle + 1;
@@ -457,8 +474,8 @@ module sic_tb;
     integer    update_cycles;
     integer    taps;
 
-    always @(negedge clk_fab) begin
-        #0.5;
+    always @(negedge bus_clock) begin
+        #(bus_settle);
         if (ahb_check_idle && !ahb_busy && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
             fail("ahb_hreadyout low or ahb_hresp high with no transfer outstanding");
     end
@@ -483,13 +500,13 @@ module sic_tb;
         reg     error_first;
         reg [8*200-1:0] text;
         begin
-            @(negedge clk_fab);
+            @(negedge bus_clock);
             ahb_hsel   = 1'b0;
             ahb_htrans = 2'b00;
             ahb_hwdata = wdata;
             waits = 0;
             error_first = 1'b0;
-            #0.5;
+            #(bus_settle);
             while (ahb_hreadyout !== 1'b1) begin
                 if (error_first)
                     fail("error response longer than two cycles");
@@ -499,11 +516,11 @@ module sic_tb;
                     fail("ahb_hresp fell inside the error response");
                 waits = waits + 1;
                 if (waits > FAB_WAIT_MAX) begin
-                    $sformat(text, "ahb_hreadyout low for %0d clk_fab cycles at address %h", waits, address);
+                    $sformat(text, "ahb_hreadyout low for %0d bus cycles at address %h", waits, address);
                     fail(text);
                 end
-                @(negedge clk_fab);
-                #0.5;
+                @(negedge bus_clock);
+                #(bus_settle);
             end
             ahb_rdata = ahb_hrdata;
             ahb_error = ahb_hresp;
@@ -524,11 +541,11 @@ module sic_tb;
         begin
             ahb_busy = 1'b1;
             ahb_address(write, address, size);
-            #0.5;
+            #(bus_settle);
             if (ahb_hreadyout !== 1'b1)
                 fail("ahb_hreadyout low in the address phase of an idle bus");
             ahb_data_phase(wdata, address);
-            #1;
+            #(2.0 * bus_settle);
             ahb_busy = 1'b0;
         end
     endtask
@@ -635,6 +652,7 @@ module sic_tb;
     initial begin
         // quiet inputs and known bench state
         rst_n         = 1'b0;
+        test_mode     = 1'b0;
         ahb_hresetn   = 1'b0;
         sync_pulse    = 1'b0;
         tx_data       = 32'd0;
@@ -658,6 +676,8 @@ module sic_tb;
         d2_edge       = 1'b0;
         d4_edge       = 1'b0;
         d4_edge_seen  = 1'b0;
+        d4_phase_seen = 1'b0;
+        d4_phase_edge = 1'b0;
         core_edges    = 0;
         streams_on    = 1'b0;
         cycle         = 0;
@@ -710,6 +730,7 @@ module sic_tb;
         rate_start  = meta[8];
         rate_end    = meta[9];
         run_flags   = meta[10];
+        test_mode   = run_flags[2];
         rx_latency_expected = meta[11];
         watchdog_ns = meta[12];
         if (tx_count > TX_DEPTH || rx_count > RX_DEPTH || res_count > RES_DEPTH
@@ -724,12 +745,14 @@ module sic_tb;
         $sformat(path, "tests/cases/%0s/alt.hex", test_name);
         $readmemh(path, alt_mem, 0, res_count - 1);
         $sformat(path, "tests/cases/%0s/messages.hex", test_name);
-        $readmemh(path, msg_mem, 0, 4 * msg_count - 1);
+        if (msg_count > 0)
+            $readmemh(path, msg_mem, 0, 4 * msg_count - 1);
         $sformat(path, "tests/cases/%0s/script.hex", test_name);
         $readmemh(path, script_mem, 0, 5 * op_count - 1);
 
         // reset sequence with a sync pulse inside reset
         repeat (24) @(negedge clk_core);
+        bus_settle = test_mode ? quarter : 0.5;
         sync_pulse = 1'b1;
         @(negedge clk_core);
         sync_pulse = 1'b0;
@@ -737,9 +760,9 @@ module sic_tb;
         watch_outputs = 1'b1;
         if (res_valid !== 1'b0 || sched_ready !== 1'b0)
             fail("res_valid or sched_ready high in reset");
-        @(negedge clk_fab);
+        @(negedge bus_clock);
         ahb_hresetn = 1'b1;
-        repeat (2) @(negedge clk_fab);
+        repeat (2) @(negedge bus_clock);
         ahb_check_idle = 1'b1;
         @(negedge clk_core);
         rst_n = 1'b1;
@@ -760,12 +783,12 @@ module sic_tb;
                     op = op_count;
                 end
                 OP_WRITE: begin
-                    @(negedge clk_fab);
+                    @(negedge bus_clock);
                     ahb_transfer(1'b1, op_a[15:0], op_b, op_flags[F_SIZE] ? op_c[2:0] : 3'd2);
                     expect_response(op_a[15:0], 1'b1);
                 end
                 OP_READ: begin
-                    @(negedge clk_fab);
+                    @(negedge bus_clock);
                     ahb_transfer(1'b0, op_a[15:0], 32'd0, op_flags[F_SIZE] ? op_c[2:0] : 3'd2);
                     expect_response(op_a[15:0], 1'b0);
                     read_mask = 32'hFFFFFFFF;
@@ -778,7 +801,7 @@ module sic_tb;
                 end
                 OP_SYNC: begin
                     // pulse sampled at core edge (next clk_d4 edge + offset)
-                    while (!d4_edge_seen)
+                    while (!d4_phase_seen)
                         @(negedge clk_core);
                     repeat (3 + op_a) @(posedge clk_core);
                     @(negedge clk_core);
@@ -789,7 +812,7 @@ module sic_tb;
                 OP_STREAMS: begin
                     @(posedge clk_core);
                     #(quarter);
-                    while (!d4_edge_seen) begin
+                    while (!d4_phase_seen) begin
                         @(posedge clk_core);
                         #(quarter);
                     end
@@ -799,28 +822,28 @@ module sic_tb;
                 end
                 OP_ABORT: begin
                     // read that the bus reset cuts off while it waits
-                    @(negedge clk_fab);
+                    @(negedge bus_clock);
                     ahb_busy = 1'b1;
                     ahb_address(1'b0, op_a[15:0], 3'd2);
-                    @(negedge clk_fab);
+                    @(negedge bus_clock);
                     ahb_hsel   = 1'b0;
                     ahb_htrans = 2'b00;
                     for (waits = 0; waits < op_b; waits = waits + 1) begin
-                        #0.5;
+                        #(bus_settle);
                         if (ahb_hreadyout !== 1'b0)
                             fail("read finished before the bus reset that should cut it off");
-                        @(negedge clk_fab);
+                        @(negedge bus_clock);
                     end
                     ahb_hresetn = 1'b0;
-                    @(negedge clk_fab);
+                    @(negedge bus_clock);
                     for (waits = 1; waits < op_c; waits = waits + 1) begin
-                        @(negedge clk_fab);
-                        #0.5;
+                        @(negedge bus_clock);
+                        #(bus_settle);
                         if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
                             fail("ahb_hreadyout low or ahb_hresp high during ahb_hresetn");
                     end
                     // release and start the next transfer in the same cycle
-                    @(negedge clk_fab);
+                    @(negedge bus_clock);
                     ahb_hresetn = 1'b1;
                     ahb_busy = 1'b0;
                     op = op + 1;
@@ -835,7 +858,7 @@ module sic_tb;
                     ahb_busy = 1'b1;
                     ahb_address(1'b0, op_a[15:0], 3'd2);
                     ahb_data_phase(32'd0, op_a[15:0]);
-                    #1;
+                    #(2.0 * bus_settle);
                     ahb_busy = 1'b0;
                     expect_response(op_a[15:0], 1'b0);
                     read_mask = 32'hFFFFFFFF;

@@ -32,6 +32,13 @@ ACCESS_FAB = 4
 OP_END, OP_WRITE, OP_READ, OP_MASK, OP_RSTN, OP_SYNC, OP_STREAMS, OP_ABORT = range(8)
 F_ERROR, F_EITHER, F_ON_TIME, F_RANGE, F_UPDATES, F_TAPS, F_SIZE = (1 << n for n in range(7))
 
+# run flags
+LATENCY_FIGURES, RATE_FIGURES, TEST_MODE = (1 << n for n in range(3))
+
+# clk_d4 period, and the clk_core period at which design.json runs test mode
+D4_PERIOD_NS = 3.765
+SHIFT_PERIOD_NS = 10.0
+
 # register map
 ID = 0x0000
 CAPABILITY = 0x0004
@@ -146,12 +153,16 @@ class State:
 
 
 class Case:
-    def __init__(self, name, seed, cycles, flags=1, tx_rms=8000.0, noise=4.0):
+    def __init__(self, name, seed, cycles, flags=LATENCY_FIGURES, tx_rms=8000.0, noise=4.0):
         self.name = name
         self.rng = random.Random(seed)
         self.seed = seed
         self.cycles = cycles
         self.flags = flags
+        # in test mode a cycle is one clk_core cycle, and rst_n acts at the
+        # next edge because the reset synchronizers are bypassed
+        self.test_mode = bool(flags & TEST_MODE)
+        self.reset_delay = 1 if self.test_mode else 3
         self.tx_rms = tx_rms
         self.noise = noise
         self.tx_valid = [False] * (2 * cycles)
@@ -314,6 +325,14 @@ class Case:
         self.op(OP_SYNC, F_ON_TIME, when, offset)
         self.syncs.append((when, offset))
         self.clock = when + 3
+        return self.restart_of(when, offset)
+
+    def restart_of(self, when, offset):
+        """E0 of a sync pulse placed offset core cycles after the in-phase position."""
+        if self.test_mode:
+            if offset or when % 4:
+                raise Ambiguous("%s: a sync pulse in test mode must be in phase" % self.name)
+            return when + 8
         return when + 2 if offset == 0 else when + 3
 
     def rstn(self, when, level):
@@ -370,8 +389,8 @@ class Case:
         return level
 
     def d4_reset(self, edge):
-        """The clk_d4 flops take their synchronous reset at this edge (two-flop synchronizer)."""
-        return self.rst_level(edge, 3) == 0
+        """The clk_d4 flops take their synchronous reset at this edge (two-flop synchronizer, bypassed in test mode)."""
+        return self.rst_level(edge, self.reset_delay) == 0
 
     def d2_reset(self, edge):
         level = 1
@@ -381,7 +400,7 @@ class Case:
         return level == 0
 
     def restarts(self):
-        return sorted(when + 2 if offset == 0 else when + 3 for when, offset in self.syncs)
+        return sorted(self.restart_of(when, offset) for when, offset in self.syncs)
 
     def epoch_of(self, edge, d2=False):
         best = None
@@ -393,12 +412,14 @@ class Case:
         n, e0 = best
         for when, value in self.resets:
             if value == 0:
-                hit = 2 * when + 3 if d2 else when + 3
+                hit = 2 * when + 3 if d2 else when + self.reset_delay
                 if (2 * e0 if d2 else e0) <= hit <= edge:
                     return None
         return n
 
     def number(self):
+        if self.test_mode and any(self.tx_valid):
+            raise Ambiguous("%s: the transmit stream has no timing in test mode" % self.name)
         restarts = self.restarts()
         self.epochs = [{"e0": e0, "tx_cycle": [], "rx_cycle": []} for e0 in restarts]
         self.rx_accept = [False] * self.cycles
@@ -420,7 +441,7 @@ class Case:
     def values(self):
         """Transmit signal on every valid cycle, receive leakage for every numbered sample."""
         count = sum(self.tx_valid)
-        samples = signal.ofdm(count, self.tx_rms, self.seed)
+        samples = signal.ofdm(count, self.tx_rms, self.seed) if count else []
         n = 0
         for j in range(2 * self.cycles):
             if self.tx_valid[j]:
@@ -485,10 +506,14 @@ class Case:
         restarts = self.restarts()
         # ready is low on both sides of a reset release, because the index is invalid
         edges = list(restarts)
-        for when, value in self.resets:
-            if value == 0:
-                edges.append(when + 3)
         uncertain = set()
+        for when, value in self.resets:
+            if self.test_mode:
+                # without the synchronizers sched_ready falls with rst_n
+                # itself, inside the cycle in which the bench drives it
+                uncertain.add(when)
+            elif value == 0:
+                edges.append(when + self.reset_delay)
         for edge in edges:
             uncertain.update(range(edge - 1, edge + 2))
         queue = []
@@ -791,7 +816,8 @@ class Case:
 
     def unnumbered(self, when):
         """Receive samples passed without numbering since the last reset before when."""
-        since = max([w + 3 for w, v in self.resets if v == 0 and w + 3 <= when] + [0])
+        delay = self.reset_delay
+        since = max([w + delay for w, v in self.resets if v == 0 and w + delay <= when] + [0])
         return sum(1 for m in range(since, min(when, self.cycles)) if self.rx_accept[m] and self.rx_epoch[m] is None)
 
     def update_bounds(self, when):
@@ -878,9 +904,10 @@ class Case:
                 b = expect
             script.append((code | (flags << 8) | (epoch << 16), 0xFFFFFFFF if when is None else when, a, b, c))
 
-        if self.flags & 2:
+        if self.flags & RATE_FIGURES:
             self.rate = (first_res, last_res)
-        watchdog = int(self.cycles * 3.765 * 1.3 + len(self.ops) * 150 + 20000)
+        cycle_ns = SHIFT_PERIOD_NS if self.test_mode else D4_PERIOD_NS
+        watchdog = int(self.cycles * cycle_ns * 1.3 + len(self.ops) * 150 + 20000)
         meta = [MAGIC, len(tx_lines), len(rx_lines), len(res_lines), len(self.messages), len(script),
                 fill[1], fill[2], self.rate[0], self.rate[1], self.flags, RX_LATENCY, watchdog, fill[0], fill[3], 0]
 
@@ -975,7 +1002,7 @@ def check_setup(case):
 def run_workload():
     symbol, window, symbols = 1024, 576, 7
     cycles = 220 + symbol * symbols + 500
-    case = Case("workload", 11, cycles, flags=3)
+    case = Case("workload", 11, cycles, flags=LATENCY_FIGURES | RATE_FIGURES)
     common_setup(case, 11)
     check_setup(case)
     case.streams()
@@ -1366,6 +1393,62 @@ def run_wrap():
     return case
 
 
+def run_test_mode():
+    cycles = 1400
+    case = Case("test_mode", 22, cycles, flags=TEST_MODE)
+
+    # the control port on clk_core, with clk_fab held still
+    case.read(ID)
+    case.read(CAPABILITY)
+    case.read(RX_CONTROL)
+    case.read(CLASS_T[0])
+    case.read(RLS_CONTROL)
+    case.write(CLASS_T[0], 0x0555)
+    case.read(CLASS_T[0])
+    case.write(STAGE + 4 * 3, 0x1234ABCD)
+    case.read(STAGE + 4 * 3)
+    case.write(BANK_COMMIT, 9)
+    case.read(BANK + 64 * 9 + 4 * 3)
+    case.read(BANK_COMMIT)
+
+    # receive samples pass unmodified before the restart and are counted
+    # as missed after it, because no transmit sample ever arrives
+    case.streams()
+    for start, stop in ((8, 60), (130, 300), (420, 700), (900, 1100)):
+        for m in range(start, stop):
+            case.rx_valid[m] = True
+    case.sync(100)
+    case.read(SCHED_STATUS, when=320)
+    case.read(RX_STATUS)
+    case.read(RX_MISSED)
+
+    # rst_n in mid-traffic takes every domain at the next edge
+    case.sync(400)
+    case.rstn(500, 0)
+    case.read(ID, when=504)
+    case.read(CLASS_T[0], error=True)
+    case.read(SCHED_STATUS, error=True)
+    case.rstn(560, 1)
+    case.read(RX_CONTROL, either=True)
+    case.read(CLASS_T[0])
+    case.read(SCHED_STATUS)
+    case.read(RX_STATUS)
+    case.read(RX_MISSED)
+
+    # a pulse of one core cycle is enough to reset the block
+    case.sync(800)
+    case.write(CLASS_T[0], 0x0666, when=900)
+    case.read(CLASS_T[0])
+    case.read(SCHED_STATUS)
+    case.rstn(1000, 0)
+    case.rstn(1001, 1)
+    case.read(CLASS_T[0], when=1010)
+    case.read(SCHED_STATUS)
+    case.read(RX_MISSED, when=1150)
+    case.end(case.clock + 4)
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "gaps": run_gaps,
@@ -1378,6 +1461,7 @@ RUNS = {
     "swap_p": run_swap_p,
     "underflow": run_underflow,
     "wrap": run_wrap,
+    "test_mode": run_test_mode,
 }
 
 
