@@ -234,11 +234,23 @@ module sic_blend #(
             swap_event  <= swap_now;
             miss_event  <= start_now & miss_armed;
             delta_taken <= start_now & delta_armed;
-            if (swap_now) begin
+            // loaded while armed so that start_valid does not reach these
+            // registers; they are read only with swap_event
+            if (swap_armed) begin
                 swap_index  <= head_index;
                 swap_window <= head_window;
             end
         end
+    end
+
+    // last swap for LAST_SWAP
+    reg [15:0] last_swap;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            last_swap <= 16'd0;
+        else if (swap_event)
+            last_swap <= swap_index;
     end
 
     // configuration access
@@ -429,7 +441,7 @@ module sic_blend #(
                     read_value = {16'd0, missed_count};
                     writable   = 1'b1;
                 end
-                LAST_SWAP:   read_value = {16'd0, swap_index};
+                LAST_SWAP:   read_value = {16'd0, last_swap};
                 default:     mapped = 1'b0;
             endcase
         end
