@@ -1,0 +1,133 @@
+BUILD ?= build/sic
+TAPS ?=
+RTL_FILES ?= $(filter-out rtl/sic_clock_gate.v,$(wildcard rtl/*.v))
+FUNC_SDC := constraints/sic_func.sdc
+CONFIG := signoff/sic.toml
+
+export FLOW_DIR := $(CURDIR)/flow
+export BUILD := $(abspath $(BUILD))
+export TAPS
+export RTL_FILES
+export SDC := $(CURDIR)/$(FUNC_SDC)
+export TMPDIR ?= /tmp
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+LOGS := $(BUILD)/logs
+OPENROAD := openroad -no_splash -exit
+STAGES := floorplan global-place place cts route finish eco
+
+.PHONY: all synth units floorplan global-place place cts route finish eco views signoff early \
+        check-floorplan layout-checks bumps ci bench model-test phase-sim xprop-sim netlist clean $(addprefix redo-,$(STAGES))
+
+all: finish
+
+$(BUILD) $(LOGS):
+	mkdir -p $@
+
+# synthesis
+synth netlist: $(BUILD)/1_synth.v
+$(BUILD)/1_synth.v: $(RTL_FILES) flow/synth.tcl flow/sic_clock_gate.v | $(LOGS)
+	yosys -c flow/synth.tcl -l $(LOGS)/1_synth.log > /dev/null
+
+units: $(BUILD)/units_stat.txt
+$(BUILD)/units_stat.txt: $(RTL_FILES) flow/synth.tcl flow/sic_clock_gate.v | $(LOGS)
+	KEEP_UNITS=1 yosys -c flow/synth.tcl -l $(LOGS)/1_units.log > /dev/null
+	python3 scripts/unit_cells.py $@ | tee $(BUILD)/units.txt
+
+# physical stages, one OpenROAD session each
+floorplan: $(BUILD)/2_floorplan.odb
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(FUNC_SDC)
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+
+global-place: $(BUILD)/3_1_global_place.odb
+$(BUILD)/3_1_global_place.odb: $(BUILD)/2_floorplan.odb flow/global_place.tcl flow/regions.tcl flow/report.tcl $(FUNC_SDC)
+	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_1_global_place.log
+	$(PYTHON_EXE) flow/picture.py $(BUILD)/reports/3_1_global_place_boxes.tsv $(BUILD)/3_1_global_place.png
+
+place: $(BUILD)/3_place.odb
+$(BUILD)/3_place.odb: $(BUILD)/3_1_global_place.odb flow/place.tcl flow/report.tcl $(FUNC_SDC)
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
+	$(PYTHON_EXE) flow/picture.py $(BUILD)/reports/3_place_boxes.tsv $(BUILD)/3_place.png
+
+cts: $(BUILD)/4_cts.odb
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl flow/report.tcl $(FUNC_SDC)
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+
+route: $(BUILD)/5_route.odb
+$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/route.tcl flow/report.tcl $(FUNC_SDC)
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
+
+finish: $(BUILD)/6_final.odb
+$(BUILD)/6_final.odb: $(BUILD)/5_route.odb flow/finish.tcl flow/report.tcl $(FUNC_SDC)
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
+	$(PYTHON_EXE) flow/stream.py $(BUILD)/6_final.def $(BUILD)/6_final.gds 2>&1 | tee $(LOGS)/6_stream.log
+	$(PYTHON_EXE) flow/picture.py $(BUILD)/reports/6_final_boxes.tsv $(BUILD)/6_final.png
+
+eco: $(BUILD)/7_eco.odb
+$(BUILD)/7_eco.odb: $(BUILD)/6_final.odb flow/eco.tcl flow/report.tcl $(FUNC_SDC)
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
+
+STAGE_FILES := 2_floorplan 3_1_global_place 3_place 4_cts 5_route 6_final 7_eco
+$(addprefix redo-,$(STAGES)): redo-%:
+	position=$$(echo $(STAGES) | tr ' ' '\n' | grep -nx $* | cut -d: -f1); \
+	for file in $$(echo $(STAGE_FILES) | cut -d' ' -f$$position-); do rm -f $(BUILD)/$$file.odb; done
+	$(MAKE) $*
+
+# hand-off views
+views: $(BUILD)/6_final.odb
+	VIEW_CORNER=ss $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/8_views_ss.log
+	VIEW_CORNER=ff $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/8_views_ff.log
+
+# checks
+PLACED ?= $(BUILD)/3_1_global_place.odb
+
+check-floorplan: $(PLACED)
+	CHECK_DB=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log; \
+	    grep -q "^floorplan check: PASS" $(LOGS)/check_floorplan.log
+
+early: $(PLACED)
+	signoff run $(CONFIG) --early $(PLACED) --out build/signoff-early -j 8
+
+layout-checks: $(PLACED)
+	signoff run $(CONFIG) --only macros,grid -D layout=$(PLACED) --out build/signoff-layout -j 8
+
+bumps: $(BUILD)/2_floorplan.odb
+	CHECK_DB=$(BUILD)/2_floorplan.odb $(OPENROAD) scripts/bump_sources.tcl | sed -n '/^\[power\]/,$$p'
+
+bench:
+	signoff run $(CONFIG) --only design,bench
+
+model-test:
+	python3 -m pytest -q model
+
+phase-sim:
+	scripts/phase_sim.sh build/sim/phase
+
+xprop-sim:
+	scripts/xprop_sim.sh build/sim/xprop
+
+comma := ,
+timed = @start=$$(date +%s); $(2); status=$$?; echo "ci: $(1) took $$(( $$(date +%s) - start )) s"; exit $$status
+
+ci:
+	$(call timed,bench,signoff run $(CONFIG) --only lock$(comma)design$(comma)bench --out build/signoff-ci -j 8)
+	$(call timed,model,$(MAKE) model-test)
+	$(call timed,synthesis,$(MAKE) synth)
+	$(call timed,floorplan,$(MAKE) floorplan)
+	$(call timed,global placement,$(MAKE) global-place)
+	$(call timed,early,$(MAKE) early)
+	$(call timed,macros and grid,$(MAKE) layout-checks)
+	$(call timed,floorplan check,$(MAKE) check-floorplan)
+
+# every check runs, and the target fails if any of them failed
+signoff: finish views
+	status=0; \
+	signoff run $(CONFIG) || status=1; \
+	$(MAKE) check-floorplan PLACED=$(BUILD)/6_final.odb || status=1; \
+	$(MAKE) phase-sim || status=1; \
+	$(MAKE) xprop-sim || status=1; \
+	exit $$status
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,16 @@
+run,netlist,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
+1,placeholder units,synthesis,,,,,,12827.5,divider_enables.rst
+2,placeholder units,placement,-340.6,-9227,1.2,,,13260.5,early_constraints.rst supply_pins.rst floorplan_check.rst
+3,placeholder units,global placement (seeded regions),-422.4,-17886,,,,,timing_driven_placement.rst region_placement.rst
+4,placeholder units,clock tree,-320.1,-9585,-348.7,,,13535.1,clock_tree.rst
+5,placeholder units,routing,-334.1,-13957,-343.5,0,0,13612.7,
+6,placeholder units,finishing (extracted),-318.0,-13218,-319.3,0,0,13612.7,
+7,RTL at TAPS 12 before commit,global placement,-113.8,-863,-11.8,,,21068,region_placement.rst
+8,committed RTL at TAPS 8,global placement,-81.6,-311,-11.6,,,19111.5,sizing.rst
+9,committed RTL at TAPS 8,placement,0.7,0,-11.7,,,19184.4,first_placement.rst
+10,committed RTL at TAPS 8,clock tree (hold repair stopped),,,-591.6,,,,clock_tree.rst
+11,committed RTL at TAPS 8,global placement (routability driven),-404.1,-9201,-11.8,,,19370.8,placement_modes.rst
+12,committed RTL at TAPS 8,placement (routability driven),1.4,0,-11.8,,,19585.8,placement_modes.rst
+13,committed RTL at TAPS 8,clock tree (no insertion delay),0.1,0,-183.5,,,20424.3,clock_tree.rst
+14,RTL with the blender fix at TAPS 8,placement,0.5,0,-11.6,,,19593.0,full_flow.rst
+15,RTL with the blender fix at TAPS 8,clock tree,-0.3,-0.3,-137.9,,,20527.2,full_flow.rst

@@ -1,0 +1,180 @@
+include = "signoff/sic.limits.toml"
+design = "design.json"
+related_clocks = [["clk_core", "clk_d2", "clk_d4"]]
+
+[vars]
+layout = "build/sic/6_final.odb"
+stream = "build/sic/6_final.gds"
+
+[files]
+synth = "build/sic/1_synth.v"
+odb = "$layout"
+gds = "$stream"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sic_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sic_shift.sdc"]
+
+# ports without a budget in the specification
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+# the kit ships no usable model of either memory.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace the plain ones after the floorplan, and the chains are stitched by placement"
+
+# control port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request"]
+reason = "request from the clk_fab half, held until acknowledged"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge"]
+reason = "acknowledge from the clk_d4 half, held until the request falls"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_address", "u_regs.held_write", "u_regs.held_data"]
+reason = "access held in the clk_fab half from the request until the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.answer_data", "u_regs.answer_error"]
+reason = "answer held in the clk_d4 half while the acknowledge is raised"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous and enters each clock domain through a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives every reset from the pin"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ahb_hresetn"]
+to = ["u_regs.u_bus_reset.stage_1"]
+modes = ["func"]
+reason = "the bus reset is released on a clk_fab edge and reaches the clk_d4 half through a two-flop reset synchronizer"
+
+# bump pads of each rail, from scripts/bump_sources.tcl on the floorplan
+[power]
+sources.VDD = [
+    ["M9", 9.360, 19.000],
+    ["M9", 9.360, 25.000],
+    ["M9", 9.360, 31.000],
+    ["M9", 59.360, 19.000],
+    ["M9", 59.360, 25.000],
+    ["M9", 59.360, 31.000],
+    ["M9", 109.360, 19.000],
+    ["M9", 109.360, 25.000],
+    ["M9", 109.360, 31.000],
+    ["M9", 159.360, 19.000],
+    ["M9", 159.360, 25.000],
+    ["M9", 159.360, 31.000],
+    ["M9", 209.360, 19.000],
+    ["M9", 209.360, 25.000],
+    ["M9", 209.360, 31.000],
+    ["M9", 9.360, 69.000],
+    ["M9", 9.360, 75.000],
+    ["M9", 9.360, 81.000],
+    ["M9", 59.360, 69.000],
+    ["M9", 59.360, 75.000],
+    ["M9", 59.360, 81.000],
+    ["M9", 109.360, 69.000],
+    ["M9", 109.360, 75.000],
+    ["M9", 109.360, 81.000],
+    ["M9", 159.360, 69.000],
+    ["M9", 159.360, 75.000],
+    ["M9", 159.360, 81.000],
+    ["M9", 209.360, 69.000],
+    ["M9", 209.360, 75.000],
+    ["M9", 209.360, 81.000],
+    ["M9", 9.360, 119.000],
+    ["M9", 9.360, 125.000],
+    ["M9", 9.360, 131.000],
+    ["M9", 59.360, 119.000],
+    ["M9", 59.360, 125.000],
+    ["M9", 59.360, 131.000],
+    ["M9", 109.360, 119.000],
+    ["M9", 109.360, 125.000],
+    ["M9", 109.360, 131.000],
+    ["M9", 159.360, 119.000],
+    ["M9", 159.360, 125.000],
+    ["M9", 159.360, 131.000],
+    ["M9", 209.360, 119.000],
+    ["M9", 209.360, 125.000],
+    ["M9", 209.360, 131.000],
+]
+sources.VSS = [
+    ["M9", 31.160, 44.000],
+    ["M9", 31.160, 50.000],
+    ["M9", 31.160, 56.000],
+    ["M9", 81.160, 44.000],
+    ["M9", 81.160, 50.000],
+    ["M9", 81.160, 56.000],
+    ["M9", 131.160, 44.000],
+    ["M9", 131.160, 50.000],
+    ["M9", 131.160, 56.000],
+    ["M9", 181.160, 44.000],
+    ["M9", 181.160, 50.000],
+    ["M9", 181.160, 56.000],
+    ["M9", 231.160, 44.000],
+    ["M9", 231.160, 50.000],
+    ["M9", 231.160, 56.000],
+    ["M9", 31.160, 94.000],
+    ["M9", 31.160, 100.000],
+    ["M9", 31.160, 106.000],
+    ["M9", 81.160, 94.000],
+    ["M9", 81.160, 100.000],
+    ["M9", 81.160, 106.000],
+    ["M9", 131.160, 94.000],
+    ["M9", 131.160, 100.000],
+    ["M9", 131.160, 106.000],
+    ["M9", 181.160, 94.000],
+    ["M9", 181.160, 100.000],
+    ["M9", 181.160, 106.000],
+    ["M9", 231.160, 94.000],
+    ["M9", 231.160, 100.000],
+    ["M9", 231.160, 106.000],
+]
