@@ -111,7 +111,7 @@ comma := ,
 timed = @start=$$(date +%s); $(2); status=$$?; echo "ci: $(1) took $$(( $$(date +%s) - start )) s"; exit $$status
 
 ci:
-	$(call timed,bench,signoff run $(CONFIG) --only lock$(comma)design$(comma)bench --out build/signoff-ci -j 8)
+	$(call timed,bench,signoff run $(CONFIG) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out build/signoff-ci -j 8)
 	$(call timed,model,$(MAKE) model-test)
 	$(call timed,synthesis,$(MAKE) synth)
 	$(call timed,floorplan,$(MAKE) floorplan)
