@@ -22,27 +22,37 @@ module sic_rls_lane (
     output [63:0] write_data
 );
 
-    function [31:0] sat32;
-        input [42:0] x;
+    // saturation of a value given as its low 35 bits and a flag for a
+    // magnitude beyond them
+    function [31:0] limit32;
+        input        overflow;
+        input        negative;
+        input [34:0] x;
         begin
-            if (x[42] && !(&x[41:31]))
-                sat32 = 32'h80000000;
-            else if (!x[42] && (|x[41:31]))
-                sat32 = 32'h7FFFFFFF;
+            if (overflow)
+                limit32 = negative ? 32'h80000000 : 32'h7FFFFFFF;
+            else if (x[34] && !(&x[33:31]))
+                limit32 = 32'h80000000;
+            else if (!x[34] && (|x[33:31]))
+                limit32 = 32'h7FFFFFFF;
             else
-                sat32 = x[31:0];
+                limit32 = x[31:0];
         end
     endfunction
 
-    function [15:0] sat16;
-        input [41:0] x;
+    function [15:0] limit16;
+        input        overflow;
+        input        negative;
+        input [33:0] x;
         begin
-            if (x[41] && !(&x[40:15]))
-                sat16 = 16'h8000;
-            else if (!x[41] && (|x[40:15]))
-                sat16 = 16'h7FFF;
+            if (overflow)
+                limit16 = negative ? 16'h8000 : 16'h7FFF;
+            else if (x[33] && !(&x[32:15]))
+                limit16 = 16'h8000;
+            else if (!x[33] && (|x[32:15]))
+                limit16 = 16'h7FFF;
             else
-                sat16 = x[15:0];
+                limit16 = x[15:0];
         end
     endfunction
 
@@ -83,34 +93,44 @@ module sic_rls_lane (
         .acc_im       (acc_im)
     );
 
-    reg [4:0] amount;
+    // the shift is held as one-hot selects, so that no decoded select with
+    // hundreds of loads sits ahead of the shifters
+    reg [3:0] select_low;
+    reg [3:0] select_middle;
+    reg       select_high;
 
     always @(posedge clk) begin
-        if (!rst_n)
-            amount <= 5'd0;
-        else if (accumulate)
-            amount <= amount_next;
+        if (!rst_n) begin
+            select_low    <= 4'd1;
+            select_middle <= 4'd1;
+            select_high   <= 1'b0;
+        end else if (accumulate) begin
+            select_low    <= 4'd1 << amount_next[1:0];
+            select_middle <= 4'd1 << amount_next[3:2];
+            select_high   <= amount_next[4];
+        end
     end
 
-    wire [41:0] floor_re;
-    wire [41:0] floor_im;
-    wire [41:0] rounded_re;
-    wire [41:0] rounded_im;
+    wire [33:0] floor_re;
+    wire [33:0] floor_im;
+    wire [33:0] rounded_re;
+    wire [33:0] rounded_im;
+    wire        overflow_re;
+    wire        overflow_im;
 
-    sic_rls_round u_round_re (.value(acc_re), .amount(amount), .floor(floor_re), .result(rounded_re));
-    sic_rls_round u_round_im (.value(acc_im), .amount(amount), .floor(floor_im), .result(rounded_im));
+    sic_rls_round u_round_re (.value(acc_re), .select_low(select_low), .select_middle(select_middle), .select_high(select_high), .floor(floor_re), .result(rounded_re), .overflow(overflow_re));
+    sic_rls_round u_round_im (.value(acc_im), .select_low(select_low), .select_middle(select_middle), .select_high(select_high), .floor(floor_im), .result(rounded_im), .overflow(overflow_im));
 
-    assign k_value = {sat32({rounded_re[41], rounded_re}), sat32({rounded_im[41], rounded_im})};
-    assign d_value = {sat16(rounded_re), sat16(rounded_im)};
+    assign k_value = {limit32(overflow_re, acc_re[50], {rounded_re[33], rounded_re}), limit32(overflow_im, acc_im[50], {rounded_im[33], rounded_im})};
+    assign d_value = {limit16(overflow_re, acc_re[50], rounded_re), limit16(overflow_im, acc_im[50], rounded_im)};
 
     // P - T, held for the write. With T = ceil(floor / 2) this is
-    // (2P - floor) / 2 rounded down, which needs no increment
+    // (2P - floor) / 2 rounded down, which needs no increment. A floor
+    // beyond 34 bits saturates it against the sign of T
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [43:0] twice_re = {{11{p_read[63]}}, p_read[63:32], 1'b0} - {{2{floor_re[41]}}, floor_re};
-    wire [43:0] twice_im = {{11{p_read[31]}}, p_read[31:0], 1'b0} - {{2{floor_im[41]}}, floor_im};
+    wire [34:0] twice_re = {{2{p_read[63]}}, p_read[63:32], 1'b0} - {floor_re[33], floor_re};
+    wire [34:0] twice_im = {{2{p_read[31]}}, p_read[31:0], 1'b0} - {floor_im[33], floor_im};
     /* verilator lint_on UNUSEDSIGNAL */
-    wire [42:0] diff_re  = twice_re[43:1];
-    wire [42:0] diff_im  = twice_im[43:1];
 
     wire clk_p;
 
@@ -126,8 +146,8 @@ module sic_rls_lane (
             p_im       <= 32'd0;
             p_diagonal <= 1'b0;
         end else begin
-            p_re       <= sat32(diff_re);
-            p_im       <= sat32(diff_im);
+            p_re       <= limit32(overflow_re, !acc_re[50], {twice_re[34], twice_re[34:1]});
+            p_im       <= limit32(overflow_im, !acc_im[50], {twice_im[34], twice_im[34:1]});
             p_diagonal <= diagonal;
         end
     end
