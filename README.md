@@ -9,11 +9,13 @@ sets per symbol from transmit statistics and the amplifier state, and refines
 the active set in every cyclic-prefix window with a recursive least-squares
 engine. It is one flat block, `sic`, in ASAP7 with six SRAM macros.
 
-![placement](runs/placement_routability.png)
+![placement](runs/full_flow.png)
 
 **Status: not signed off.** The block has been taken through synthesis,
-floorplan and placement at full size. Clock trees, routing, GDS and the
-sign-off run have not been completed, so most sign-off checks have not run.
+floorplan, placement and a first stock clock tree at full size. The
+project's own clock trunk, the skew evening at the crossings, routing, GDS
+and the whole sign-off run have not been completed, so the layout, timing
+and deck checks have not run. The RTL is not frozen.
 
 ## Targets and measured results
 
@@ -23,14 +25,14 @@ sign-off run have not been completed, so most sign-off checks have not run.
 | Receive latency, fixed | at most 6 clk_d4 cycles | 2 in every run | bench, all runs |
 | Transmit latency | at most 10 clk_d4 cycles | 9 worst (8 in `workload`) | bench, all runs |
 | Update time at 12 taps | at most 200 clk_d4 cycles | 144 (64 cycles at 8 taps, scaled by 144/64) | bench `workload` |
-| Setup at SS, clk_core, placed | within 5% of 941 ps | +1.4 ps | runs/placement_modes.rst |
-| Setup at SS, clk_d4, placed | within 5% of 3765 ps | +34.7 ps | runs/placement_modes.rst |
+| Setup at SS, placed (clk_core, clk_d2, clk_d4, clk_fab) | within 5% of each period | +0.5, +634.5, +192.5, +1891.5 ps | runs/full_flow.rst |
+| Hold after the stock tree, FF | no negative slack | -137.9 ps (clk_core to clk_d4 crossings) | runs/full_flow.rst |
 | Setup and hold, every mode and corner, routed | no negative slack | not run | |
 | Crossing skew per clock pair | 80 ps | not run | |
-| Insertion delay | 350 ps (clk_core, clk_fab), 420 ps (divided) | not run | |
+| Insertion delay at SS | 350 ps (clk_core, clk_fab), 420 ps (divided), as targets | 314, 92 and 265, 376 ps after the stock tree, not padded | runs/full_flow.rst |
 | Static IR drop | 2% per rail | not run | |
-| SLVT share | at most 35% of cells | 14.7% (placed) | runs/first_placement.rst |
-| Outline and utilization | 1.6:1, 54% | 233.93 x 146.34 um core, 54% | runs/first_placement.rst |
+| SLVT share | at most 35% of cells | 18.1% (placed) | runs/full_flow.rst |
+| Outline and utilization | 1.6:1, 54% | 234.14 x 146.34 um core (die 238.46 x 150.66 um), 54% at the floorplan | runs/full_flow.rst |
 | Instances | about 50,000 (estimate) | 104,493 logic cells and 6 macros | runs/sizing.rst |
 | DRC, LVS, antennas | clean | not run | |
 
@@ -68,6 +70,25 @@ machine's `signoff` command; only its `SIGNOFF PASS` verdict is signed off.
 | `flow/` | the Tcl flow, one OpenROAD session per stage |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | the run table and a record of each run that decided something |
+
+## Verification
+
+The specification (`doc/specification.rst`) and the bit-exact model in
+`model/` came first. The testbench `tb/sic_tb.v` checks every residual,
+handshake, AHB answer and counter of its twelve runs against values that
+`tests/gen_cases.py` takes from the model. Sign-off's design, bench,
+coverage (98.1% of lines, 96.1% of branches) and mutants (27 of 30, 20 of
+20 in control logic) checks pass. Three mutants survive, each shown by
+reasoning and a side-by-side simulation to change no port: the reset of a
+basis pipeline register that is always reloaded before use, the reset of
+the transmit parity that the restart also clears, and the clk_d2 reset
+synchronizer stuck released, whose domain the restart also clears. A fourth
+survivor, the overflow flag of the RLS rounding, needs an accumulator
+beyond 34 bits that the bench never drives; a SAT proof covers that logic.
+`make phase-sim` (divided-clock phase after each sync pulse, in and out of
+phase and reset) and `make xprop-sim` (no unknown control output after
+reset, in Icarus) pass. Gate-level simulation, equivalence and the scan
+shift simulation have not been run.
 
 ## Open items
 
