@@ -77,14 +77,17 @@ The specification (`doc/specification.rst`) and the bit-exact model in
 `model/` came first. The testbench `tb/sic_tb.v` checks every residual,
 handshake, AHB answer and counter of its twelve runs against values that
 `tests/gen_cases.py` takes from the model. Sign-off's design, bench,
-coverage (98.1% of lines, 96.1% of branches) and mutants (27 of 30, 20 of
-20 in control logic) checks pass. Three mutants survive, each shown by
-reasoning and a side-by-side simulation to change no port: the reset of a
+coverage (97.9% of lines, 95.1% of branches) and mutants (26 of 30, 20 of
+20 in control logic) checks pass (`signoff run signoff/sic.toml --only
+design,bench,coverage,mutants` on the commit that adds this sentence).
+Three of the four survivors were shown by reasoning and a side-by-side
+simulation to change no port: the reset of a
 basis pipeline register that is always reloaded before use, the reset of
 the transmit parity that the restart also clears, and the clk_d2 reset
 synchronizer stuck released, whose domain the restart also clears. A fourth
 survivor, the overflow flag of the RLS rounding, needs an accumulator
-beyond 34 bits that the bench never drives; a SAT proof covers that logic.
+beyond 34 bits that the bench never drives. A SAT proof covers that logic,
+and the survivor stays listed until a run reaches it.
 `make phase-sim` (divided-clock phase after each sync pulse, in and out of
 phase and reset) and `make xprop-sim` (no unknown control output after
 reset, in Icarus) pass. Gate-level simulation, equivalence and the scan
