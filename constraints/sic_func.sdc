@@ -103,3 +103,9 @@ set_input_delay {*}$core_edge -max 470 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_edge -max 470 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
+
+# scan lockup latches
+# a chain changes clock domain only through a lockup latch, and that path
+# carries shift data alone. clk_fab is unrelated to the clocks on either side
+# of its chain segment, so paths from the latches are not timed in this mode.
+set_false_path -from [get_cells -quiet scan_lockup_*]

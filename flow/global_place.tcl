@@ -17,6 +17,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 global_placement -skip_initial_place {*}$global_placement_modes -density $density \
     -pad_left 1 -pad_right 1
 
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
 # port buffers
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
