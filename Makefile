@@ -18,7 +18,7 @@ OPENROAD := openroad -no_splash -exit
 STAGES := floorplan global-place place cts route finish eco
 
 .PHONY: all synth units floorplan global-place place cts route finish eco views signoff early \
-        check-floorplan layout-checks bumps ci bench model-test phase-sim xprop-sim netlist clean $(addprefix redo-,$(STAGES))
+        check-floorplan layout-checks bumps ci bench model-test phase-sim xprop-sim scan-sim clock-report netlist clean $(addprefix redo-,$(STAGES))
 
 all: finish
 
@@ -107,6 +107,12 @@ phase-sim:
 xprop-sim:
 	scripts/xprop_sim.sh build/sim/xprop
 
+scan-sim: $(BUILD)/6_final.odb
+	scripts/scan_shift_sim.sh $(BUILD)/6_final.v $(BUILD)/scan_chains.json build/sim/scan
+
+clock-report: $(BUILD)/6_final.odb
+	scripts/clock_report.sh $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/reports/clock_report.txt
+
 comma := ,
 timed = @start=$$(date +%s); $(2); status=$$?; echo "ci: $(1) took $$(( $$(date +%s) - start )) s"; exit $$status
 
@@ -123,10 +129,12 @@ ci:
 # every check runs, and the target fails if any of them failed
 signoff: finish views
 	status=0; \
-	signoff run $(CONFIG) || status=1; \
+	signoff run $(CONFIG) --record || status=1; \
 	$(MAKE) check-floorplan PLACED=$(BUILD)/6_final.odb || status=1; \
 	$(MAKE) phase-sim || status=1; \
 	$(MAKE) xprop-sim || status=1; \
+	$(MAKE) scan-sim || status=1; \
+	$(MAKE) clock-report || status=1; \
 	exit $$status
 
 clean:
