@@ -63,6 +63,9 @@ set max_routing_layer M7
 set min_clock_routing_layer M4
 set setup_margin_ps 0
 set hold_margin_ps 10
+# hold buffers are capped at 2% of the cells, because the clock crossings
+# miss hold by more than repair can mend
+set hold_buffer_percent 2
 set slvt_limit 0.35
 
 # clock tree
@@ -77,4 +80,4 @@ foreach vt {L R SL} {
     }
 }
 
-set threads 8
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]

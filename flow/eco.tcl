@@ -18,7 +18,8 @@ foreach corner {ss ff} {
 # repair round
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps -max_passes 10
+repair_timing -setup -hold -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps -max_passes 10 \
+    -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build/reports/7_eco_drc.rpt \

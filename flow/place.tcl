@@ -11,7 +11,7 @@ prepare_repair
 # flip-flop. they are released for this repair so that their nets get a tree.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 

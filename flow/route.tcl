@@ -12,19 +12,27 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 global_route -congestion_iterations 30 -congestion_report_file $build/reports/5_congestion.rpt -verbose
 
-# repair on routed estimates at both corners
+# setup repair on routed estimates at both corners
+# hold is left to the clock tree stage and the ECO, because hold repair on
+# global-route estimates did not finish its first pass in 20 minutes.
 estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -hold -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps \
-    -repair_tns 100 -max_passes 10
-detailed_placement
 global_route -start_incremental
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 10
+detailed_placement
 global_route -end_incremental
+
+# antennas
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement
 save_stage 5_1_global_route
 
 # detailed route
 detailed_route -output_drc $build/reports/5_route_drc.rpt \
     -droute_end_iter 64 -verbose 1
+check_antennas -report_file $build/reports/5_route_antenna.rpt
 
 estimate_parasitics -global_routing
 report_stage 5_route

@@ -1,8 +1,9 @@
-Flow through the clock tree on the present RTL
-==============================================
+Flow through routing on the present RTL
+======================================
 
 The RTL with the blender's start fix (TAPS 8) was built with ``make place``
-and ``make cts`` from a clean build folder. Synthesis gave 109,980 cells and
+and ``make cts`` from a clean build folder, and then routed with the route
+stage as it stands below. Synthesis gave 109,980 cells and
 14,454 um2 of standard cells, the core is 234.14 x 146.34 um (die 238.46 x
 150.66 um), and the scan swap replaced 10,526 flip-flops. ``make place``
 took 12 min 36 s from the RTL, and the clock tree stage 11 minutes.
@@ -108,3 +109,56 @@ After the tree the clk_d4 worst is the crossing from ``start_valid`` to
 from ``u_basis.square_5[0]`` (-0.3 ps). Many clk_core paths of the basis
 generator and the kernel end within 2 ps of zero after repair, so both units
 have no margin left for routing.
+
+Routing
+-------
+
+The route stage first repaired setup and hold on global-route estimates.
+Its hold repair did not finish a first pass in 20 minutes, uncapped or at
+2% of the cells, so the stage now repairs setup only, and hold is left to
+the clock tree stage and the ECO. Global routing on M2 to M7 had no
+overflow, and detailed routing ended clean in 48 min 37 s:
+
+.. code-block:: text
+
+   Total          4795883       1579102           32.93%             0 /  0 /  0
+   [INFO DRT-0199]   Number of violations = 37120.
+   [INFO DRT-0199]   Number of violations = 6377.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+
+Slack in ps after detailed routing, with global-route estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold FF
+   * - clk_core
+     - 0.0
+     - 241.1
+     - -27.3
+     - -46.9
+   * - clk_d2
+     - 368.3
+     - 669.8
+     - 38.4
+     - -94.9
+   * - clk_d4
+     - 22.4
+     - 470.5
+     - -92.9
+     - -209.0
+   * - clk_fab
+     - 1855.3
+     - 2101.3
+     - 39.0
+     - 13.7
+
+The design area is 20,615 um2 (60.2% of the core). Finishing, extraction,
+the sign-off timing and the decks were not run on this database, and the
+scan chains are not stitched. The hold misses stay until the clock tree of
+the plan evens the crossings.

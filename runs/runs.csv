@@ -14,3 +14,5 @@ run,netlist,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 13,committed RTL at TAPS 8,clock tree (no insertion delay),0.1,0,-183.5,,,20424.3,clock_tree.rst
 14,RTL with the blender fix at TAPS 8,placement,0.5,0,-11.6,,,19593.0,full_flow.rst
 15,RTL with the blender fix at TAPS 8,clock tree,-0.3,-0.3,-137.9,,,20527.2,full_flow.rst
+16,RTL with the blender fix at TAPS 8,routing,0.0,0,-209.0,0,0,20615.3,full_flow.rst
+17,RTL with the blender fix at TAPS 8,sign-off (stock tree),18.4,,-96.3,0,0,16445.9,first_signoff.rst

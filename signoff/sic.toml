@@ -3,11 +3,12 @@ design = "design.json"
 related_clocks = [["clk_core", "clk_d2", "clk_d4"]]
 
 [vars]
-layout = "build/sic/6_final.odb"
-stream = "build/sic/6_final.gds"
+build = "build/sic"
+layout = "$build/6_final.odb"
+stream = "$build/6_final.gds"
 
 [files]
-synth = "build/sic/1_synth.v"
+synth = "$build/1_synth.v"
 odb = "$layout"
 gds = "$stream"
 
@@ -55,6 +56,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops replace the plain ones after the floorplan, and the chains are stitched by placement"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave answers NONSEQ and SEQ alike, and IDLE and BUSY alike, so only ahb_htrans[1] is read"
 
 # control port handshake
 [[crossing]]
