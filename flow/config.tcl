@@ -71,6 +71,7 @@ set slvt_limit 0.35
 # clock tree
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set cts_root_buffer BUFx12_ASAP7_75t_SL
+set crossing_evening 0
 
 # finishing
 set fill_cells {}

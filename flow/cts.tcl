@@ -203,119 +203,139 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # crossing evening
-# the slow corner is read in this session. the fast corner is read once in a
-# session of its own, and later changes are added to it from this session,
-# where the offset of a divided clock stays the same under leaf changes.
-set crossing_limit_ps 30
-set delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
-                 HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set sets [crossing_sets]
-set session_before [crossing_arrivals $sets]
-set fast_before [fast_corner_arrivals]
+# delaying whole leaf nets of the earlier side evened the mean arrivals at
+# the crossings, but it also moved those registers against the rest of
+# their own domain (clk_core skew 328 ps, hold -227 ps), so the stage runs
+# without it until the trunk and taps carry the evening.
+if {$crossing_evening} {
+    # the slow corner is read in this session. the fast corner is read once in a
+    # session of its own, and later changes are added to it from this session,
+    # where the offset of a divided clock stays the same under leaf changes.
+    set crossing_limit_ps 30
+    set delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
+                     HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+    set sets [crossing_sets]
+    set session_before [crossing_arrivals $sets]
+    set fast_before [fast_corner_arrivals]
 
-proc current_arrivals {sets} {
-    global session_before fast_before
-    set found [crossing_arrivals $sets]
-    dict for {pair clocks} $found {
-        dict for {clock times} $clocks {
-            set shift [expr {[dict get $times ff] - [dict get $session_before $pair $clock ff]}]
-            dict set found $pair $clock ff [expr {[dict get $fast_before $pair $clock ff] + $shift}]
+    proc current_arrivals {sets} {
+        global session_before fast_before
+        set found [crossing_arrivals $sets]
+        dict for {pair clocks} $found {
+            dict for {clock times} $clocks {
+                set shift [expr {[dict get $times ff] - [dict get $session_before $pair $clock ff]}]
+                dict set found $pair $clock ff [expr {[dict get $fast_before $pair $clock ff] + $shift}]
+            }
         }
+        return $found
     }
-    return $found
-}
 
-proc crossing_gaps {arrivals pair} {
-    lassign $pair first second
-    set gaps {}
-    foreach corner {ss ff} {
-        lappend gaps [expr {[dict get $arrivals $pair $second $corner] - [dict get $arrivals $pair $first $corner]}]
-    }
-    return $gaps
-}
-
-set before [current_arrivals $sets]
-set delayed {}
-set delay_buffers {}
-foreach pair $crossing_pairs {
-    lassign [crossing_gaps [current_arrivals $sets] $pair] slow_gap fast_gap
-    if {abs($slow_gap) <= $crossing_limit_ps && abs($fast_gap) <= $crossing_limit_ps} continue
-    set earlier [lindex $pair [expr {$slow_gap + $fast_gap > 0 ? 0 : 1}]]
-
-    # split the crossing registers off their leaf nets
-    set by_net {}
-    dict for {name pin} [dict get $sets $pair $earlier] {
-        if {$name in $delayed} continue
-        lappend delayed $name
-        dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
-    }
-    set pair_buffers {}
-    dict for {net pins} $by_net {
-        set name crossing_delay_[llength $delay_buffers]
-        insert_buffer -net $net -load_pins $pins -buffer_cell [lindex [get_lib_cells */[lindex $delay_cells 0]] 0] \
-            -buffer_name $name -net_name $name
-        set x 0
-        set y 0
-        foreach pin $pins {
-            lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] px py
-            incr x $px
-            incr y $py
+    proc crossing_gaps {arrivals pair} {
+        lassign $pair first second
+        set gaps {}
+        foreach corner {ss ff} {
+            lappend gaps [expr {[dict get $arrivals $pair $second $corner] - [dict get $arrivals $pair $first $corner]}]
         }
-        # insert_buffer adds a number to the names it is given
-        set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
-        set buffer [[$net getFirstOutput] getInst]
-        $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
-        $net setSigType CLOCK
-        lappend delay_buffers [$buffer getName]
-        lappend pair_buffers [$buffer getName]
+        return $gaps
+    }
+
+    set before [current_arrivals $sets]
+    set delayed {}
+    set delay_buffers {}
+    foreach pair $crossing_pairs {
+        lassign [crossing_gaps [current_arrivals $sets] $pair] slow_gap fast_gap
+        if {abs($slow_gap) <= $crossing_limit_ps && abs($fast_gap) <= $crossing_limit_ps} continue
+        set earlier [lindex $pair [expr {$slow_gap + $fast_gap > 0 ? 0 : 1}]]
+
+        # split the crossing registers off their leaf nets
+        set by_net {}
+        dict for {name pin} [dict get $sets $pair $earlier] {
+            if {$name in $delayed} continue
+            lappend delayed $name
+            dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+        set pair_buffers {}
+        dict for {net pins} $by_net {
+            set name crossing_delay_[llength $delay_buffers]
+            insert_buffer -net $net -load_pins $pins -buffer_cell [lindex [get_lib_cells */[lindex $delay_cells 0]] 0] \
+                -buffer_name $name -net_name $name
+            set x 0
+            set y 0
+            foreach pin $pins {
+                lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] px py
+                incr x $px
+                incr y $py
+            }
+            # insert_buffer adds a number to the names it is given
+            set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+            set buffer [[$net getFirstOutput] getInst]
+            $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+            $net setSigType CLOCK
+            lappend delay_buffers [$buffer getName]
+            lappend pair_buffers [$buffer getName]
+        }
+        estimate_parasitics -placement
+
+        # strongest to weakest delay cell, keeping the one with the smaller worse gap
+        set best ""
+        set best_gap 1e9
+        foreach cell $delay_cells {
+            foreach name $pair_buffers { replace_cell $name [lindex [get_lib_cells */$cell] 0] }
+            set gap [tcl::mathfunc::max {*}[lmap value [crossing_gaps [current_arrivals $sets] $pair] {expr {abs($value)}}]]
+            puts [format "crossing %s: %s on %d leaves, worse gap %.1f ps" [join $pair /] $cell [llength $pair_buffers] $gap]
+            if {$gap < $best_gap} {
+                set best $cell
+                set best_gap $gap
+            }
+        }
+        foreach name $pair_buffers { replace_cell $name [lindex [get_lib_cells */$best] 0] }
+        # insert_buffer stops on EST-0104 after these swaps unless parasitics are estimated again
+        estimate_parasitics -placement
+        puts "crossing [join $pair /]: $earlier delayed by $best"
     }
     estimate_parasitics -placement
+    set after [current_arrivals $sets]
+    set fast_after [fast_corner_arrivals]
 
-    # strongest to weakest delay cell, keeping the one with the smaller worse gap
-    set best ""
-    set best_gap 1e9
-    foreach cell $delay_cells {
-        foreach name $pair_buffers { replace_cell $name [lindex [get_lib_cells */$cell] 0] }
-        set gap [tcl::mathfunc::max {*}[lmap value [crossing_gaps [current_arrivals $sets] $pair] {expr {abs($value)}}]]
-        puts [format "crossing %s: %s on %d leaves, worse gap %.1f ps" [join $pair /] $cell [llength $pair_buffers] $gap]
-        if {$gap < $best_gap} {
-            set best $cell
-            set best_gap $gap
+    proc arrival_text {arrivals pair clock corner} {
+        if {![dict exists $arrivals $pair $clock $corner]} { return "n/a" }
+        return [format %.1f [dict get $arrivals $pair $clock $corner]]
+    }
+
+    proc gap_text {arrivals pair corner} {
+        lassign $pair first second
+        if {![dict exists $arrivals $pair $first $corner] || ![dict exists $arrivals $pair $second $corner]} { return "n/a" }
+        return [format %.1f [expr {[dict get $arrivals $pair $second $corner] - [dict get $arrivals $pair $first $corner]}]]
+    }
+
+    set crossing_table {}
+    lappend crossing_table [format "%-18s %-6s %-10s %10s %10s %10s" pair corner clock before after "fast check"]
+    foreach pair $crossing_pairs {
+        foreach corner {ss ff} {
+            foreach clock $pair {
+                set check [expr {$corner eq "ff" ? [arrival_text $fast_after $pair $clock ff] : "-"}]
+                lappend crossing_table [format "%-18s %-6s %-10s %10s %10s %10s" [join $pair /] $corner $clock \
+                    [arrival_text $before $pair $clock $corner] [arrival_text $after $pair $clock $corner] $check]
+            }
+            set check [expr {$corner eq "ff" ? [gap_text $fast_after $pair ff] : "-"}]
+            lappend crossing_table [format "%-18s %-6s %-10s %10s %10s %10s" [join $pair /] $corner difference \
+                [gap_text $before $pair $corner] [gap_text $after $pair $corner] $check]
         }
     }
-    foreach name $pair_buffers { replace_cell $name [lindex [get_lib_cells */$best] 0] }
-    # insert_buffer stops on EST-0104 after these swaps unless parasitics are estimated again
-    estimate_parasitics -placement
-    puts "crossing [join $pair /]: $earlier delayed by $best"
+    lappend crossing_table "delay cells added: [llength $delay_buffers]"
+    puts [join $crossing_table \n]
 }
-estimate_parasitics -placement
-set after [current_arrivals $sets]
-set fast_after [fast_corner_arrivals]
-
-set crossing_table {}
-lappend crossing_table [format "%-18s %-6s %-8s %10s %10s %10s %10s" pair corner clock before after "fast check" ""]
-foreach pair $crossing_pairs {
-    foreach corner {ss ff} {
-        foreach clock $pair {
-            set check [expr {$corner eq "ff" ? [format %.1f [dict get $fast_after $pair $clock ff]] : "-"}]
-            lappend crossing_table [format "%-18s %-6s %-8s %10.1f %10.1f %10s" [join $pair /] $corner $clock \
-                [dict get $before $pair $clock $corner] [dict get $after $pair $clock $corner] $check]
-        }
-        set index [expr {$corner eq "ss" ? 0 : 1}]
-        set check [expr {$corner eq "ff" ? [format %.1f [lindex [crossing_gaps $fast_after $pair] 1]] : "-"}]
-        lappend crossing_table [format "%-18s %-6s %-8s %10.1f %10.1f %10s" [join $pair /] $corner difference \
-            [lindex [crossing_gaps $before $pair] $index] [lindex [crossing_gaps $after $pair] $index] $check]
-    }
-}
-lappend crossing_table "delay cells added: [llength $delay_buffers]"
-puts [join $crossing_table \n]
 
 # repair at both corners
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -hold -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps \
-    -repair_tns 100 -max_passes 10 -max_buffer_percent $hold_buffer_percent
+# the scan hops between subtrees miss hold by more than the buffer cap can
+# mend, and the repair stops with RSZ-0060 when the cap is reached
+if {[catch {repair_timing -setup -hold -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps \
+        -repair_tns 100 -max_passes 10 -max_buffer_percent $hold_buffer_percent} message]} {
+    puts "timing repair stopped: $message"
+}
 detailed_placement
 check_placement
 
@@ -329,7 +349,9 @@ foreach corner $corners {
         puts $file [format "mean arrival %s %s %.1f ps" $corner $clock [mean_clock_arrival $clock $corner]]
     }
 }
-puts $file "\ncrossing registers, mean arrival in ps (fast check: own session with only ff loaded)"
-puts $file [join $crossing_table \n]
+if {$crossing_evening} {
+    puts $file "\ncrossing registers, mean arrival in ps (fast check: own session with only ff loaded)"
+    puts $file [join $crossing_table \n]
+}
 close $file
 save_stage 4_cts
