@@ -56,3 +56,15 @@ remaining hold misses is the scan hops between flip-flops on different
 clock subtrees (up to 256 ps before repair): the chains are ordered by
 place, not by clock leaf. Ordering each chain by functional gate and leaf,
 and evening by the trunk and its taps, are the next steps. Neither was run.
+
+Routing of the run without the evening
+--------------------------------------
+
+The route stage (setup repair on global-route estimates, antenna repair,
+detailed routing at 14 threads) gave no overflow and 0 violations; detailed
+routing took 18 min 19 s. With global-route estimates the worst
+register-to-register setup slack at SS is +0.3 ps, the scan_out[2] and
+scan_out[1] ports miss their func-mode budget by 26.8 and 20.0 ps, and hold
+is -204.9 ps at SS and -206.6 ps at FF, on scan hops. The layout picture is
+routed.png. Finishing took 3 min 15 s and the GDS 15 s; the sign-off run
+on it had not ended when this record was written.

@@ -18,3 +18,4 @@ run,netlist,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 17,RTL with the blender fix at TAPS 8,sign-off (stock tree),18.4,,-96.3,0,0,16445.9,first_signoff.rst
 18,present RTL with scan chains,clock tree with crossing evening,0.2,0,-227.1,,,20809.6,crossing_evening.rst
 19,present RTL with scan chains,clock tree without evening,0.2,0,-177.2,,,20400.6,crossing_evening.rst
+20,present RTL with scan chains,routing (global-route estimates),0.3,,-206.6,0,0,20473.8,crossing_evening.rst

@@ -9,7 +9,7 @@ sets per symbol from transmit statistics and the amplifier state, and refines
 the active set in every cyclic-prefix window with a recursive least-squares
 engine. It is one flat block, `sic`, in ASAP7 with six SRAM macros.
 
-![placement](runs/full_flow.png)
+![layout](runs/routed.png)
 
 **Status: not signed off.** A routed database of the stock-tree run went
 through the finish stage, GDS and every sign-off check: drc, lvs, routing,
