@@ -97,15 +97,19 @@ set_max_delay -ignore_clock_latency 900 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # scan ports
-# the chains carry no function while scan_en is low, so their ports get half
-# a core cycle and the shift rate is left to sic_shift.sdc.
-set_input_delay {*}$core_edge -max 470 [get_ports {scan_in[*]}]
+# the chains carry no function while scan_en is low, so their ports get
+# 400 ps of the core cycle and the shift rate is left to sic_shift.sdc.
+set_input_delay {*}$core_edge -max 400 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_edge -max 470 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -max 400 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
 
 # scan lockup latches
 # a chain changes clock domain only through a lockup latch, and that path
-# carries shift data alone. clk_fab is unrelated to the clocks on either side
-# of its chain segment, so paths from the latches are not timed in this mode.
-set_false_path -from [get_cells -quiet scan_lockup_*]
+# carries shift data alone, into a scan input that scan_en (held low here)
+# does not select. each such path crosses to another clock (clk_core to
+# clk_fab, clk_fab to clk_d2, clk_d2 to clk_d4), so it is bounded to one core
+# cycle and its hold is not checked in this mode; sic_shift.sdc times all of
+# them on clk_core, hold included.
+set_max_delay -ignore_clock_latency 941 -from [get_cells -quiet scan_lockup_*]
+set_false_path -hold -from [get_cells -quiet scan_lockup_*]

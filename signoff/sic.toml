@@ -42,6 +42,22 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 
+# in func mode the scan ports carry no function, since scan_en is held low;
+# they are budgeted at 400 ps of the core cycle against clk_core
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 # the kit ships no usable model of either memory.
 [[macro]]
 name = "fakeram7_64x256"
@@ -61,6 +77,16 @@ reason = "scan flip-flops replace the plain ones after the floorplan, and the ch
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "the slave answers NONSEQ and SEQ alike, and IDLE and BUSY alike, so only ahb_htrans[1] is read"
+
+[[allow]]
+what = "unread_input"
+names = ["sched_data[0]", "sched_data[1]", "sched_data[2]", "sched_data[3]"]
+reason = "the number of updates in a window depends only on the window length W rounded down to 16 samples, since the first update's offset (16) and SPAN (96, 160 or 256) are multiples of 16, so synthesis drops the window's bits 3:0"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the next"
 
 # control port handshake
 [[crossing]]
