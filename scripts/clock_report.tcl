@@ -142,6 +142,13 @@ foreach clock $clock_names {
     }
 }
 
+proc path_report {path_end} {
+    sta::redirect_string_begin
+    sta::set_report_path_format full_clock_expanded
+    sta::report_path_end $path_end
+    sta::redirect_string_end
+}
+
 # skew and pessimism credit of one path end
 # skew is capture minus launch arrival as the check sees it, late launch and
 # early capture for setup, the reverse for hold. the credit moves it toward
@@ -158,6 +165,19 @@ proc path_skew {path_end side} {
     set capture_clock [$path_end target_clk]
     # port paths have no register pair
     if {$launch_instance eq "" || ![info exists sink_pin($end)]} { return "" }
+    # a latch setup check is made at the opening edge and absorbs skew by
+    # borrowing. its required time leaves out the setup time that the margin
+    # holds, so the arithmetic below would take that setup time for credit.
+    if {[$path_end is_latch_check]} { return "" }
+    # every set_max_delay in the constraints ignores clock latency, and such an
+    # end has no skew. an end that keeps its latency stops the report, because
+    # its credit cannot be read back without the bound.
+    if {[$path_end is_path_delay]} {
+        if {[regexp {clock \S+ \((rise|fall) edge\)} [path_report $path_end]]} {
+            error "the path delay $start -> $end keeps clock latency, so its credit is unknown"
+        }
+        return ""
+    }
     if {![info exists clock_pin($launch_instance)]} { error "no clock pin known for launch instance $launch_instance" }
     set launch_pin $clock_pin($launch_instance)
     set table [expr {$side eq "max" ? "late" : "early"}]
@@ -184,10 +204,7 @@ proc path_skew {path_end side} {
 
 # the credit read back from the full clock report, to check the arithmetic
 proc reported_credit {path_end} {
-    sta::redirect_string_begin
-    sta::set_report_path_format full_clock_expanded
-    sta::report_path_end $path_end
-    set text [sta::redirect_string_end]
+    set text [path_report $path_end]
     if {![regexp -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $text -> value]} {
         error "no clock reconvergence pessimism line in the report of a path end:\n$text"
     }
