@@ -12,8 +12,13 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 
 # mesh
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0
+# M8 and M9 carry only power, so they get straps of the widest width pdngen
+# takes (2 um) at half the pitch of the first grid, 2.5 times its
+# conductance: at 1.6 um and pitches of 21.6 and 25 um the north-east memory
+# of the RLS engine dropped 3.10% on VSS and 2.54% on VDD, 34 um from its
+# nearest VSS bumps along M9, which the sign-off takes at 0.4 ohm a square.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 12.5 -offset 4.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -132,51 +132,51 @@ reason = "the bus reset is released on a clk_fab edge and reaches the clk_d4 hal
 # bump pads of each rail, from scripts/bump_sources.tcl on the floorplan
 [power]
 sources.VDD = [
-    ["M9", 9.360, 19.000],
-    ["M9", 9.360, 25.000],
-    ["M9", 9.360, 31.000],
-    ["M9", 59.360, 19.000],
-    ["M9", 59.360, 25.000],
-    ["M9", 59.360, 31.000],
-    ["M9", 109.360, 19.000],
-    ["M9", 109.360, 25.000],
-    ["M9", 109.360, 31.000],
-    ["M9", 159.360, 19.000],
-    ["M9", 159.360, 25.000],
-    ["M9", 159.360, 31.000],
-    ["M9", 209.360, 19.000],
-    ["M9", 209.360, 25.000],
-    ["M9", 209.360, 31.000],
-    ["M9", 9.360, 69.000],
-    ["M9", 9.360, 75.000],
-    ["M9", 9.360, 81.000],
-    ["M9", 59.360, 69.000],
-    ["M9", 59.360, 75.000],
-    ["M9", 59.360, 81.000],
-    ["M9", 109.360, 69.000],
-    ["M9", 109.360, 75.000],
-    ["M9", 109.360, 81.000],
-    ["M9", 159.360, 69.000],
-    ["M9", 159.360, 75.000],
-    ["M9", 159.360, 81.000],
-    ["M9", 209.360, 69.000],
-    ["M9", 209.360, 75.000],
-    ["M9", 209.360, 81.000],
-    ["M9", 9.360, 119.000],
-    ["M9", 9.360, 125.000],
-    ["M9", 9.360, 131.000],
-    ["M9", 59.360, 119.000],
-    ["M9", 59.360, 125.000],
-    ["M9", 59.360, 131.000],
-    ["M9", 109.360, 119.000],
-    ["M9", 109.360, 125.000],
-    ["M9", 109.360, 131.000],
-    ["M9", 159.360, 119.000],
-    ["M9", 159.360, 125.000],
-    ["M9", 159.360, 131.000],
-    ["M9", 209.360, 119.000],
-    ["M9", 209.360, 125.000],
-    ["M9", 209.360, 131.000],
+    ["M9", 9.760, 19.000],
+    ["M9", 9.760, 25.000],
+    ["M9", 9.760, 31.000],
+    ["M9", 59.760, 19.000],
+    ["M9", 59.760, 25.000],
+    ["M9", 59.760, 31.000],
+    ["M9", 109.760, 19.000],
+    ["M9", 109.760, 25.000],
+    ["M9", 109.760, 31.000],
+    ["M9", 159.760, 19.000],
+    ["M9", 159.760, 25.000],
+    ["M9", 159.760, 31.000],
+    ["M9", 209.760, 19.000],
+    ["M9", 209.760, 25.000],
+    ["M9", 209.760, 31.000],
+    ["M9", 9.760, 69.000],
+    ["M9", 9.760, 75.000],
+    ["M9", 9.760, 81.000],
+    ["M9", 59.760, 69.000],
+    ["M9", 59.760, 75.000],
+    ["M9", 59.760, 81.000],
+    ["M9", 109.760, 69.000],
+    ["M9", 109.760, 75.000],
+    ["M9", 109.760, 81.000],
+    ["M9", 159.760, 69.000],
+    ["M9", 159.760, 75.000],
+    ["M9", 159.760, 81.000],
+    ["M9", 209.760, 69.000],
+    ["M9", 209.760, 75.000],
+    ["M9", 209.760, 81.000],
+    ["M9", 9.760, 119.000],
+    ["M9", 9.760, 125.000],
+    ["M9", 9.760, 131.000],
+    ["M9", 59.760, 119.000],
+    ["M9", 59.760, 125.000],
+    ["M9", 59.760, 131.000],
+    ["M9", 109.760, 119.000],
+    ["M9", 109.760, 125.000],
+    ["M9", 109.760, 131.000],
+    ["M9", 159.760, 119.000],
+    ["M9", 159.760, 125.000],
+    ["M9", 159.760, 131.000],
+    ["M9", 209.760, 119.000],
+    ["M9", 209.760, 125.000],
+    ["M9", 209.760, 131.000],
 ]
 sources.VSS = [
     ["M9", 31.160, 44.000],
