@@ -15,9 +15,9 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 LOGS := $(BUILD)/logs
 OPENROAD := openroad -no_splash -exit
-STAGES := floorplan global-place place cts route finish eco
+STAGES := floorplan global-place place cts hold route finish eco
 
-.PHONY: all synth units floorplan global-place place cts route finish eco views signoff early \
+.PHONY: all synth units floorplan global-place place cts hold route finish eco views signoff early \
         check-floorplan layout-checks bumps ci bench model-test phase-sim xprop-sim scan-sim clock-report netlist clean $(addprefix redo-,$(STAGES))
 
 all: finish
@@ -41,7 +41,8 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl flow/pdn.tcl flo
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
 
 global-place: $(BUILD)/3_1_global_place.odb
-$(BUILD)/3_1_global_place.odb: $(BUILD)/2_floorplan.odb flow/global_place.tcl flow/regions.tcl flow/report.tcl $(FUNC_SDC)
+$(BUILD)/3_1_global_place.odb: $(BUILD)/2_floorplan.odb flow/global_place.tcl flow/regions.tcl flow/scan_stitch.tcl flow/scan_report.tcl \
+                              flow/report.tcl $(FUNC_SDC)
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_1_global_place.log
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/reports/3_1_global_place_boxes.tsv $(BUILD)/3_1_global_place.png
 
@@ -51,11 +52,17 @@ $(BUILD)/3_place.odb: $(BUILD)/3_1_global_place.odb flow/place.tcl flow/report.t
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/reports/3_place_boxes.tsv $(BUILD)/3_place.png
 
 cts: $(BUILD)/4_cts.odb
-$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl flow/report.tcl $(FUNC_SDC)
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl flow/clock_moves.tcl flow/divider_taps.tcl flow/crossing_evening.tcl flow/scan_reorder.tcl flow/scan_report.tcl flow/port_registers.tcl flow/report.tcl $(FUNC_SDC)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
 
+hold: $(BUILD)/4_3_hold_ff.odb
+$(BUILD)/4_2_hold_ss.odb: $(BUILD)/4_cts.odb flow/hold.tcl flow/report.tcl $(FUNC_SDC)
+	VIEW_CORNER=ss HOLD_FROM=4_cts HOLD_TO=4_2_hold_ss $(OPENROAD) flow/hold.tcl 2>&1 | tee $(LOGS)/4_2_hold_ss.log
+$(BUILD)/4_3_hold_ff.odb: $(BUILD)/4_2_hold_ss.odb flow/hold.tcl flow/report.tcl $(FUNC_SDC)
+	VIEW_CORNER=ff HOLD_FROM=4_2_hold_ss HOLD_TO=4_3_hold_ff $(OPENROAD) flow/hold.tcl 2>&1 | tee $(LOGS)/4_3_hold_ff.log
+
 route: $(BUILD)/5_route.odb
-$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/route.tcl flow/report.tcl $(FUNC_SDC)
+$(BUILD)/5_route.odb: $(BUILD)/4_3_hold_ff.odb flow/route.tcl flow/report.tcl $(FUNC_SDC)
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
 finish: $(BUILD)/6_final.odb
@@ -68,7 +75,7 @@ eco: $(BUILD)/7_eco.odb
 $(BUILD)/7_eco.odb: $(BUILD)/6_final.odb flow/eco.tcl flow/report.tcl $(FUNC_SDC)
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
 
-STAGE_FILES := 2_floorplan 3_1_global_place 3_place 4_cts 5_route 6_final 7_eco
+STAGE_FILES := 2_floorplan 3_1_global_place 3_place 4_cts 4_3_hold_ff 5_route 6_final 7_eco
 $(addprefix redo-,$(STAGES)): redo-%:
 	position=$$(echo $(STAGES) | tr ' ' '\n' | grep -nx $* | cut -d: -f1); \
 	for file in $$(echo $(STAGE_FILES) | cut -d' ' -f$$position-); do rm -f $(BUILD)/$$file.odb; done

@@ -63,15 +63,26 @@ set max_routing_layer M7
 set min_clock_routing_layer M4
 set setup_margin_ps 0
 set hold_margin_ps 10
-# hold buffers are capped at 2% of the cells, because the clock crossings
-# miss hold by more than repair can mend
-set hold_buffer_percent 2
+# hold buffers are capped at 5% of the cells. with both corners in one
+# session the divided clocks take the slow corner's latency up to their
+# divider at the fast corner too, so the repair also mends some fast-corner
+# misses that the sign-off, one corner at a time, does not see (about 200
+# endpoints on a clock tree stage database), and the cap leaves room for them.
+set hold_buffer_percent 5
 set slvt_limit 0.35
 
 # clock tree
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set cts_root_buffer BUFx12_ASAP7_75t_SL
-set crossing_evening 0
+# leaf clusters and the memories' own clock buffers are sized for the 60 ps
+# clock-pin slew limit at TT: the tree builder's own clusters and a BUFx4 at
+# each register file gave 72 ps on estimated wires and 132 ps once routed
+set cts_cluster_size 16
+set cts_cluster_diameter 30
+set memory_clock_buffer BUFx12_ASAP7_75t_SL
+set cts_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : {}}]
+# crossing registers evened leaf by leaf after the divider taps
+set crossing_evening 1
 
 # finishing
 set fill_cells {}

@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/report.tcl
 
-load_stage 4_cts
+load_stage 4_3_hold_ff
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -13,7 +13,7 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 global_route -congestion_iterations 30 -congestion_report_file $build/reports/5_congestion.rpt -verbose
 
 # setup repair on routed estimates at both corners
-# hold is left to the clock tree stage and the ECO, because hold repair on
+# hold is left to the hold stages and the ECO, because hold repair on
 # global-route estimates did not finish its first pass in 20 minutes.
 estimate_parasitics -global_routing
 global_route -start_incremental

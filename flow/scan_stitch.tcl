@@ -237,43 +237,19 @@ for {set k 0} {$k < $chain_count} {incr k} {
     set names [lmap item $chain {[lindex $item 0] getName}]
     lappend report [format "%-6d %-7d %-24s %-8d %-6s %s  %s" $k $length [join $chain_domains ,] \
         [llength $lockups] [expr {$parity ? "odd" : "even"}] [lindex $names 0] [lindex $names end]]
-    lappend json_chains [list $k $names $lockups $parity $chain_domains]
+    lappend json_chains [dict create index $k scan_in "scan_in\[$k\]" scan_out "scan_out\[$k\]" parity $parity \
+        domains $chain_domains flops $names \
+        lockups [lmap lockup $lockups {dict create name [lindex $lockup 0] before [lindex $lockup 1]}]]
 }
 
 
-# chain report
-file mkdir $build/reports
-set out [open $build/reports/scan_chains.txt w]
-puts $out "scan chains: $chain_count, $total flops, $lockup_total lockup latches"
-puts $out "parity odd means scan_out is the inverse of the bit shifted in"
-puts $out ""
-puts $out [format "%-6s %-7s %-24s %-8s %-6s %s" chain length domains lockups parity "first flop  last flop"]
-foreach line $report { puts $out $line }
-puts $out ""
-foreach domain $domains {
-    puts $out [format "%-9s %d flops" $domain [llength [dict get $flops $domain]]]
-}
-close $out
-
-proc json_string {text} {
-    return "\"[string map {\\ \\\\ \" \\\"} $text]\""
-}
-set out [open $build/scan_chains.json w]
-puts $out "{\"chains\": \["
-set entries {}
-foreach entry $json_chains {
-    lassign $entry k names lockups parity chain_domains
-    set flop_list [join [lmap name $names {json_string $name}] ",\n    "]
-    set lockup_list [join [lmap lockup $lockups {
-        format "{\"name\": %s, \"before\": %d}" [json_string [lindex $lockup 0]] [lindex $lockup 1]
-    }] ", "]
-    set domain_list [join [lmap domain $chain_domains {json_string $domain}] ", "]
-    lappend entries "  {\"index\": $k, \"scan_in\": \"scan_in\[$k\]\", \"scan_out\": \"scan_out\[$k\]\",\
- \"parity\": $parity, \"domains\": \[$domain_list\], \"lockups\": \[$lockup_list\],\n   \"flops\": \[\n    $flop_list\]}"
-}
-puts $out [join $entries ",\n"]
-puts $out "\]}"
-close $out
+# chain report and chain file
+set notes [lmap domain $domains {format "%-9s %d flops" $domain [llength [dict get $flops $domain]]}]
+source $::env(FLOW_DIR)/scan_report.tcl
+write_scan_chains $build $json_chains $report $total $lockup_total $notes
+# the stitch's own order is kept apart, since the clock tree stage reorders
+# the chains from it and rewrites scan_chains.json
+file copy -force $build/scan_chains.json $build/scan_chains_stitched.json
 
 puts "scan stitch: $chain_count chains, $total flops, $lockup_total lockup latches"
 foreach line $report { puts "  $line" }
