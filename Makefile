@@ -55,14 +55,20 @@ cts: $(BUILD)/4_cts.odb
 $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl flow/clock_moves.tcl flow/divider_taps.tcl flow/crossing_evening.tcl flow/scan_reorder.tcl flow/scan_report.tcl flow/port_registers.tcl flow/report.tcl $(FUNC_SDC)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
 
-hold: $(BUILD)/4_3_hold_ff.odb
+# hold repair, one mode and corner a session
+SHIFT_SDC := $(CURDIR)/constraints/sic_shift.sdc
+hold: $(BUILD)/4_5_hold_shift_ff.odb
 $(BUILD)/4_2_hold_ss.odb: $(BUILD)/4_cts.odb flow/hold.tcl flow/report.tcl $(FUNC_SDC)
 	VIEW_CORNER=ss HOLD_FROM=4_cts HOLD_TO=4_2_hold_ss $(OPENROAD) flow/hold.tcl 2>&1 | tee $(LOGS)/4_2_hold_ss.log
 $(BUILD)/4_3_hold_ff.odb: $(BUILD)/4_2_hold_ss.odb flow/hold.tcl flow/report.tcl $(FUNC_SDC)
 	VIEW_CORNER=ff HOLD_FROM=4_2_hold_ss HOLD_TO=4_3_hold_ff $(OPENROAD) flow/hold.tcl 2>&1 | tee $(LOGS)/4_3_hold_ff.log
+$(BUILD)/4_4_hold_shift_ss.odb: $(BUILD)/4_3_hold_ff.odb flow/hold.tcl flow/report.tcl constraints/sic_shift.sdc
+	SDC=$(SHIFT_SDC) VIEW_CORNER=ss HOLD_FROM=4_3_hold_ff HOLD_TO=4_4_hold_shift_ss $(OPENROAD) flow/hold.tcl 2>&1 | tee $(LOGS)/4_4_hold_shift_ss.log
+$(BUILD)/4_5_hold_shift_ff.odb: $(BUILD)/4_4_hold_shift_ss.odb flow/hold.tcl flow/report.tcl constraints/sic_shift.sdc
+	SDC=$(SHIFT_SDC) VIEW_CORNER=ff HOLD_FROM=4_4_hold_shift_ss HOLD_TO=4_5_hold_shift_ff $(OPENROAD) flow/hold.tcl 2>&1 | tee $(LOGS)/4_5_hold_shift_ff.log
 
 route: $(BUILD)/5_route.odb
-$(BUILD)/5_route.odb: $(BUILD)/4_3_hold_ff.odb flow/route.tcl flow/report.tcl $(FUNC_SDC)
+$(BUILD)/5_route.odb: $(BUILD)/4_5_hold_shift_ff.odb flow/route.tcl flow/report.tcl $(FUNC_SDC)
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
 finish: $(BUILD)/6_final.odb
@@ -75,7 +81,7 @@ eco: $(BUILD)/7_eco.odb
 $(BUILD)/7_eco.odb: $(BUILD)/6_final.odb flow/eco.tcl flow/report.tcl $(FUNC_SDC)
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
 
-STAGE_FILES := 2_floorplan 3_1_global_place 3_place 4_cts 4_3_hold_ff 5_route 6_final 7_eco
+STAGE_FILES := 2_floorplan 3_1_global_place 3_place 4_cts 4_2_hold_ss 5_route 6_final 7_eco
 $(addprefix redo-,$(STAGES)): redo-%:
 	position=$$(echo $(STAGES) | tr ' ' '\n' | grep -nx $* | cut -d: -f1); \
 	for file in $$(echo $(STAGE_FILES) | cut -d' ' -f$$position-); do rm -f $(BUILD)/$$file.odb; done

@@ -80,6 +80,7 @@ set cts_root_buffer BUFx12_ASAP7_75t_SL
 set cts_cluster_size 16
 set cts_cluster_diameter 30
 set memory_clock_buffer BUFx12_ASAP7_75t_SL
+set delay_group_pins 4
 set cts_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : {}}]
 # crossing registers evened leaf by leaf after the divider taps
 set crossing_evening 1

@@ -91,11 +91,15 @@ for {set level 0} {$level < $crossing_levels && [llength $pending]} {incr level}
     }]
 }
 
-# early registers, delay cells per leaf as it stands after the bypasses
+# early registers, delay cells per leaf as it stands after the bypasses,
+# for delay_group_pins registers at the most
 set crossing_groups [dict create]
+set crossing_group_sizes [dict create]
 foreach group $crossing_early {
     foreach entry $group {
-        dict lappend crossing_groups [[[sta::sta_to_db_pin [lindex $entry 1]] getNet] getName] $entry
+        set key [[[sta::sta_to_db_pin [lindex $entry 1]] getNet] getName]
+        dict incr crossing_group_sizes $key
+        dict lappend crossing_groups "$key [expr {([dict get $crossing_group_sizes $key] - 1) / $delay_group_pins}]" $entry
     }
 }
 set crossing_cells [delay_groups [dict values $crossing_groups] $crossing_targets $crossing_delay_cells 3 \

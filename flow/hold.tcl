@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/report.tcl
 
-# hold repair, one corner a session
+# hold repair, one mode and corner a session
 # with both corners loaded, a divided clock takes the slow corner's latency up
 # to its divider at the fast corner too, so the fast corner showed hold misses
 # of up to 160 ps that a session with that corner alone does not, and the

@@ -129,13 +129,17 @@ for {set level 0} {$level < 3 && [llength $port_pending]} {incr level} {
 estimate_parasitics -placement
 
 # early registers on one leaf net whose offsets lie within port_group_ps
-# share delay cells
+# share delay cells, delay_group_pins at the most, since an HB cell driving
+# a whole leaf gave 163 ps of clock slew at TT
 set port_group_ps 10.0
 set port_groups [dict create]
+set port_group_sizes [dict create]
 foreach entry $port_early {
     lassign $entry name pin clock offset
     set net [[sta::sta_to_db_pin $pin] getNet]
-    dict lappend port_groups "[$net getName] [expr {int(floor($offset / $port_group_ps))}]" [list $name $pin]
+    set key "[$net getName] [expr {int(floor($offset / $port_group_ps))}]"
+    dict incr port_group_sizes $key
+    dict lappend port_groups "$key [expr {([dict get $port_group_sizes $key] - 1) / $delay_group_pins}]" [list $name $pin]
 }
 set port_cells [delay_groups [dict values $port_groups] $port_targets $port_delay_cells 3 \
     $port_register_target_ps port_clock_delay port_buffer_count]

@@ -8,14 +8,14 @@ proc report_stage {name} {
         report_checks -scenes $scene -path_delay max -group_path_count 1 -format end >> $out
         report_checks -scenes $scene -path_delay min -group_path_count 1 -format end >> $out
     }
-    foreach clock {clk_core clk_d2 clk_d4 clk_fab} {
+    foreach clock [lmap clock [all_clocks] {get_name $clock}] {
         report_checks -scenes [lindex $::corners 0] -path_delay max -path_group $clock -group_path_count 3 \
             -fields {fanout capacitance slew} -digits 1 >> $out
     }
     set paths $build/reports/${name}_paths.txt
     set file [open $paths w]
     close $file
-    foreach clock {clk_core clk_d2 clk_d4 clk_fab} {
+    foreach clock [lmap clock [all_clocks] {get_name $clock}] {
         report_checks -scenes [lindex $::corners 0] -path_delay max -path_group $clock -group_path_count 20 -format summary >> $paths
     }
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out

@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/report.tcl
 
-load_stage 4_3_hold_ff
+load_stage 4_5_hold_shift_ff
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -18,7 +18,7 @@ global_route -congestion_iterations 30 -congestion_report_file $build/reports/5_
 estimate_parasitics -global_routing
 global_route -start_incremental
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 20
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 10
 detailed_placement

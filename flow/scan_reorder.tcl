@@ -137,13 +137,23 @@ proc reorder_output_net {inst name} {
     return $net
 }
 
+proc reorder_load_count {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr count }
+    }
+    return $count
+}
+
 # the load on the old last flop's output that leads to scan_out, through
-# buffers only
+# buffers that drive nothing else. a buffer that also drives logic stays
+# where it is, since moving its input moved that logic to the new last flop
+# and broke it (found by sign-off's equivalence and gate-level checks)
 proc reorder_port_load {port last} {
     set net [$port getNet]
     set load $port
     set source [[$last findITerm QN] getNet]
-    while {$net ne $source} {
+    while {$net ne $source && [reorder_load_count $net] == 1} {
         set driver [reorder_net_driver $net]
         if {$driver eq "NULL"} { error "scan reorder: [$port getName] is not driven" }
         set inst [$driver getInst]
@@ -152,6 +162,15 @@ proc reorder_port_load {port last} {
         }
         set load [$inst findITerm A]
         set net [$load getNet]
+    }
+    # a shared buffer must still hang from the last flop
+    set upstream $net
+    while {$upstream ne $source} {
+        set driver [reorder_net_driver $upstream]
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+            error "scan reorder: [$port getName] does not hang from the chain's last flop [$last getName]"
+        }
+        set upstream [[[$driver getInst] findITerm A] getNet]
     }
     return $load
 }
