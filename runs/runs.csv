@@ -19,3 +19,5 @@ run,netlist,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 18,present RTL with scan chains,clock tree with crossing evening,0.2,0,-227.1,,,20809.6,crossing_evening.rst
 19,present RTL with scan chains,clock tree without evening,0.2,0,-177.2,,,20400.6,crossing_evening.rst
 20,present RTL with scan chains,routing (global-route estimates),0.3,,-206.6,0,0,20473.8,crossing_evening.rst
+21,present RTL with scan chains,sign-off (divider taps without evening),7.3,,-65.2,0,0,16098,routed_signoff.rst
+22,present RTL with scan chains,sign-off (divider taps and crossing evening),1.0,,-67.1,0,0,16177,routed_signoff.rst clock_taps.rst
