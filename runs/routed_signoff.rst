@@ -13,13 +13,13 @@ threads, 120,518 instances, 59.6% of the core.
 
 .. code-block:: text
 
-   SIGNOFF FAIL sic (not signed off): 19 passed; failed: gatesim, equiv,
-   rtl, structure, power, ir, electrical, record; open: slack, clocks
+   SIGNOFF OPEN sic (not signed off): 26 passed; open: slack, clocks; not
+   applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The failures of that first run were all pending rows with nothing left
-under them; with the rows removed, slack and clocks are the two checks that
-fail. The record of the run with the rows removed is the row in
-runs/signoff.csv.
+That is the run recorded in runs/signoff.csv (25 minutes at 12 jobs). A run
+just before it, on the same database with the old pending rows, failed
+gatesim, equiv, rtl, structure, power, ir and electrical only because those
+rows had nothing left under them.
 
 Passed, with their figures:
 
