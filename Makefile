@@ -15,7 +15,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 LOGS := $(BUILD)/logs
 OPENROAD := openroad -no_splash -exit
-STAGES := floorplan global-place place cts hold route finish eco
+STAGES := floorplan global-place place cts hold route eco finish
 
 .PHONY: all synth units floorplan global-place place cts hold route finish eco views signoff early \
         check-floorplan layout-checks bumps ci bench model-test phase-sim xprop-sim scan-sim clock-report netlist clean $(addprefix redo-,$(STAGES))
@@ -71,17 +71,51 @@ route: $(BUILD)/5_route.odb
 $(BUILD)/5_route.odb: $(BUILD)/4_5_hold_shift_ff.odb flow/route.tcl flow/report.tcl $(FUNC_SDC)
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
+# ECO on the routed database, one step a session (flow/eco.tcl)
+# round A splits clock nets over the slew limit; round B resizes the port
+# register delay cells, moves cells of failing setup paths to SLVT, and adds
+# hold delay cells, tried at FF and TT in one session each, then at SS in
+# shift and func mode with setup watched. each round ends in a new route.
+ECO_DIR := $(BUILD)/eco
+ECO_RUN := $(OPENROAD) flow/eco.tcl
+ECO_INPUTS := flow/eco.tcl flow/setup.tcl flow/report.tcl $(FUNC_SDC)
+ECO_B_EDITS := $(ECO_DIR)/b_port.tcl $(ECO_DIR)/b_setup.tcl
+ECO_HOLD = ECO_STEP=hold ECO_FROM=5_2_eco_clock ECO_EDITS="$(ECO_B_EDITS)" ECO_OUT=$@
+eco: $(BUILD)/5_3_eco.odb
+$(ECO_DIR):
+	mkdir -p $@
+$(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(ECO_INPUTS)
+	ECO_STEP=extract ECO_FROM=5_route $(ECO_RUN) 2>&1 | tee $(LOGS)/5_2_extract.log
+$(ECO_DIR)/a_clock.tcl: $(BUILD)/5_route.spef $(ECO_INPUTS) | $(ECO_DIR)
+	ECO_STEP=clock ECO_FROM=5_route VIEW_CORNER=tt ECO_OUT=$@ $(ECO_RUN) 2>&1 | tee $(LOGS)/5_2_clock.log
+$(BUILD)/5_2_eco_clock.odb: $(ECO_DIR)/a_clock.tcl $(ECO_INPUTS)
+	ECO_STEP=route ECO_FROM=5_route ECO_TO=5_2_eco_clock ECO_EDITS=$< $(ECO_RUN) 2>&1 | tee $(LOGS)/5_2_eco_clock.log
+$(BUILD)/5_2_eco_clock.spef: $(BUILD)/5_2_eco_clock.odb $(ECO_INPUTS)
+	ECO_STEP=extract ECO_FROM=5_2_eco_clock $(ECO_RUN) 2>&1 | tee $(LOGS)/5_3_extract.log
+$(ECO_DIR)/b_port.tcl: $(BUILD)/5_2_eco_clock.spef flow/clock_moves.tcl $(ECO_INPUTS)
+	ECO_STEP=port ECO_FROM=5_2_eco_clock VIEW_CORNER=ss ECO_OUT=$@ $(ECO_RUN) 2>&1 | tee $(LOGS)/5_3_port.log
+$(ECO_DIR)/b_setup.tcl: $(ECO_DIR)/b_port.tcl $(ECO_INPUTS)
+	ECO_STEP=setup ECO_FROM=5_2_eco_clock VIEW_CORNER=ss ECO_EDITS=$< ECO_OUT=$@ $(ECO_RUN) 2>&1 | tee $(LOGS)/5_3_setup.log
+$(ECO_DIR)/b_hold_func_ff.tsv $(ECO_DIR)/b_hold_func_tt.tsv: $(ECO_DIR)/b_hold_func_%.tsv: $(ECO_B_EDITS) $(ECO_INPUTS)
+	$(ECO_HOLD) VIEW_CORNER=$* $(ECO_RUN) 2>&1 | tee $(LOGS)/5_3_hold_func_$*.log
+$(ECO_DIR)/b_hold_shift_ff.tsv $(ECO_DIR)/b_hold_shift_tt.tsv: $(ECO_DIR)/b_hold_shift_%.tsv: $(ECO_B_EDITS) constraints/sic_shift.sdc $(ECO_INPUTS)
+	$(ECO_HOLD) SDC=$(SHIFT_SDC) VIEW_CORNER=$* $(ECO_RUN) 2>&1 | tee $(LOGS)/5_3_hold_shift_$*.log
+ECO_WISHES := $(addprefix $(ECO_DIR)/b_hold_,func_ff.tsv func_tt.tsv shift_ff.tsv shift_tt.tsv)
+$(ECO_DIR)/b_hold_shift_ss.tsv: $(ECO_WISHES) $(ECO_INPUTS)
+	$(ECO_HOLD) SDC=$(SHIFT_SDC) VIEW_CORNER=ss ECO_SETUP_CAP=1 ECO_WISH="$(ECO_WISHES)" $(ECO_RUN) 2>&1 | tee $(LOGS)/5_3_hold_shift_ss.log
+$(ECO_DIR)/b_hold_func_ss.tsv: $(ECO_DIR)/b_hold_shift_ss.tsv $(ECO_INPUTS)
+	$(ECO_HOLD) VIEW_CORNER=ss ECO_SETUP_CAP=1 ECO_WISH=$< $(ECO_RUN) 2>&1 | tee $(LOGS)/5_3_hold_func_ss.log
+$(BUILD)/5_3_eco.odb: $(ECO_DIR)/b_hold_func_ss.tsv $(ECO_B_EDITS) $(ECO_INPUTS)
+	ECO_STEP=route ECO_FROM=5_2_eco_clock ECO_TO=5_3_eco ECO_EDITS="$(ECO_B_EDITS)" ECO_DELAYS=$< \
+	    $(ECO_RUN) 2>&1 | tee $(LOGS)/5_3_eco.log
+
 finish: $(BUILD)/6_final.odb
-$(BUILD)/6_final.odb: $(BUILD)/5_route.odb flow/finish.tcl flow/report.tcl $(FUNC_SDC)
+$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb flow/finish.tcl flow/report.tcl $(FUNC_SDC)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
 	$(PYTHON_EXE) flow/stream.py $(BUILD)/6_final.def $(BUILD)/6_final.gds 2>&1 | tee $(LOGS)/6_stream.log
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/reports/6_final_boxes.tsv $(BUILD)/6_final.png
 
-eco: $(BUILD)/7_eco.odb
-$(BUILD)/7_eco.odb: $(BUILD)/6_final.odb flow/eco.tcl flow/report.tcl $(FUNC_SDC)
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
-
-STAGE_FILES := 2_floorplan 3_1_global_place 3_place 4_cts 4_2_hold_ss 5_route 6_final 7_eco
+STAGE_FILES := 2_floorplan 3_1_global_place 3_place 4_cts 4_2_hold_ss 5_route 5_2_eco_clock 6_final
 $(addprefix redo-,$(STAGES)): redo-%:
 	position=$$(echo $(STAGES) | tr ' ' '\n' | grep -nx $* | cut -d: -f1); \
 	for file in $$(echo $(STAGE_FILES) | cut -d' ' -f$$position-); do rm -f $(BUILD)/$$file.odb; done

@@ -5,7 +5,7 @@ set lef_dir $platform_dir/lef
 
 # libraries
 set vt_flavours {LVT RVT SLVT}
-set corner_tags {ss SS ff FF}
+set corner_tags {ss SS tt TT ff FF}
 
 proc lib_files {corner} {
     global lib_dir vt_flavours corner_tags

@@ -1,32 +1,510 @@
+# ECO on the routed database, one step a session (ECO_STEP):
+#   extract  parasitics of ECO_FROM, with the platform's via resistances
+#   clock    clock nets whose pin slew at TT exceeds eco_slew_ps are split
+#            among clones of their driver; writes the edit script ECO_OUT
+#   port     delay cells ahead of port registers are resized toward their
+#            clock's mean arrival at SS; writes the edit script ECO_OUT
+#   setup    cells on paths under the setup margin at SS move to their
+#            SLVT flavour; writes the edit script ECO_OUT
+#   hold     delay cells at hold endpoints of one mode (SDC) and one corner
+#            (VIEW_CORNER), tried on the extracted parasitics; reads the
+#            wishes of earlier sessions (ECO_WISH) and writes ECO_OUT
+#   route    applies ECO_EDITS and the delay cells of ECO_DELAYS, legalizes
+#            only the new and moved cells, routes every signal net again from
+#            a new global route and saves ECO_TO
+# Analysis steps load ECO_FROM, its parasitics and the edit scripts ECO_EDITS.
+# A cell added in a session has no parasitics there: its nets count pin
+# capacitance only, so a delay cell's input wire is missed (up to 6 ps of hold
+# slack seen on one endpoint, pessimistic for hold), and the route step's
+# result is judged by extraction and sign-off, not by these sessions. The
+# setup session's own closing report is not relied on either: once it read
+# -469.8 ps, where a fresh session replaying the same swaps read -3.3 ps,
+# so swaps that are tried and taken back can leave its timing stale.
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/report.tcl
 
-load_stage 6_final
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-prepare_repair
-
-# sign-off parasitics, one file for each corner
-set signoff_dir [expr {[info exists ::env(SIGNOFF_DIR)] ? $::env(SIGNOFF_DIR) : "build/signoff/sic"}]
-foreach corner {ss ff} {
-    set spef [lindex [glob -nocomplain $signoff_dir/parasitics/*[string toupper $corner]*.spef] 0]
-    if {$spef eq ""} { error "no sign-off parasitics for corner $corner under $signoff_dir" }
-    read_spef -corner $corner $spef
+set eco_step $::env(ECO_STEP)
+set eco_from $::env(ECO_FROM)
+proc eco_env {name {default ""}} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $default
 }
 
-# repair round
-remove_fillers
-global_route -start_incremental
-repair_timing -setup -hold -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps -max_passes 10 \
-    -max_buffer_percent $hold_buffer_percent
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $build/reports/7_eco_drc.rpt \
-    -droute_end_iter 64 -verbose 1
-filler_placement $fill_cells
-global_connect
+set eco_slew_ps 55.0
+set eco_split_ps 80.0
+set eco_hold_margin_ps [eco_env ECO_HOLD_MARGIN 8.0]
+set eco_setup_margin_ps 10.0
+set eco_port_target_ps 20.0
+set eco_ladder {
+    {}
+    {HB1xp67_ASAP7_75t_L}
+    {HB2xp67_ASAP7_75t_L}
+    {HB3xp67_ASAP7_75t_L}
+    {HB4xp67_ASAP7_75t_L}
+    {HB4xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L}
+    {HB4xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
+    {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
+    {HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+    {HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
+    {HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+}
+set eco_port_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
+                    HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
-write_db $build/7_eco.odb
-write_def $build/7_eco.def
-write_verilog $build/7_eco.v
+# instances added or moved by the edits, whose nets are routed again
+set ::eco_changed [dict create]
+# delay cells at each pin, farthest first
+set ::eco_chains [dict create]
+
+proc eco_um {dbu} { return [expr {$dbu / double([[ord::get_db_tech] getDbUnitsPerMicron])}] }
+proc eco_dbu {um} { return [expr {round($um * [[ord::get_db_tech] getDbUnitsPerMicron])}] }
+
+# a pin by its timer name or its database name (brackets escaped)
+proc eco_iterm {name} {
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] != 1} { error "no pin $name" }
+    return [sta::sta_to_db_pin $pins]
+}
+
+proc eco_iterm_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+
+proc eco_iterm_xy {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# edits, written to the edit scripts and replayed by later sessions
+
+# split a clock net: its driver keeps the first group and moves to its
+# centre, and each further group gets a clone of the driver at its centre
+proc eco_split {driver_name groups} {
+    set block [ord::get_db_block]
+    set driver [$block findInst $driver_name]
+    if {$driver eq "NULL"} { error "no clock driver $driver_name" }
+    set input [[$driver findITerm A] getNet]
+    set output [$driver findITerm Y]
+    set net [$output getNet]
+    set index 0
+    foreach group $groups {
+        lassign $group x y pins
+        if {$index == 0} {
+            set inst $driver
+        } else {
+            set inst [odb::dbInst_create $block [$driver getMaster] ${driver_name}_split$index]
+            set new_net [odb::dbNet_create $block [$net getName]_split$index]
+            $new_net setSigType CLOCK
+            [$inst findITerm A] connect $input
+            [$inst findITerm Y] connect $new_net
+            foreach pin $pins {
+                set iterm [eco_iterm $pin]
+                $iterm disconnect
+                $iterm connect $new_net
+            }
+        }
+        $inst setLocation [eco_dbu $x] [eco_dbu $y]
+        $inst setPlacementStatus PLACED
+        dict set ::eco_changed [$inst getName] 1
+        incr index
+    }
+}
+
+proc eco_swap {inst_name master} {
+    replace_cell $inst_name $master
+    dict set ::eco_changed $inst_name 1
+}
+
+# set the delay cells at a pin to those of a ladder step
+proc eco_delay {pin masters} {
+    set chain [expr {[dict exists $::eco_chains $pin] ? [dict get $::eco_chains $pin] : {}}]
+    while {[llength $chain] > [llength $masters]} {
+        set last [lindex $chain end]
+        remove_buffers [list $last]
+        dict unset ::eco_changed $last
+        set chain [lrange $chain 0 end-1]
+    }
+    set index 0
+    foreach master $masters {
+        if {$index < [llength $chain]} {
+            set inst [lindex $chain $index]
+            if {[[[[ord::get_db_block] findInst $inst] getMaster] getName] ne $master} { replace_cell $inst $master }
+        } else {
+            set iterm [eco_iterm $pin]
+            lassign [eco_iterm_xy $iterm] x y
+            set added [insert_buffer -buffer_cell $master -load_pins [get_pins $pin] \
+                -location [list [eco_um $x] [eco_um $y]] -buffer_name eco_hold -net_name eco_hold_net]
+            set inst [get_full_name $added]
+            lappend chain $inst
+            dict set ::eco_changed $inst 1
+        }
+        incr index
+    }
+    dict set ::eco_chains $pin $chain
+}
+
+proc eco_open {} {
+    global build eco_from sdc_file
+    load_stage $eco_from
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+    set spef $build/$eco_from.spef
+    if {![file exists $spef]} { error "no parasitics $spef: run the extract step first" }
+    read_spef $spef
+    foreach file [eco_env ECO_EDITS] { source $file }
+}
+
+proc eco_read_table {files} {
+    set found [dict create]
+    foreach path $files {
+        set file [open $path]
+        foreach line [split [read $file] \n] {
+            if {$line eq "" || [string index $line 0] eq "#"} continue
+            set fields [split $line \t]
+            if {[llength $fields] < 2 || ![string is integer -strict [lindex $fields 1]]} {
+                error "unparsed line in $path: $line"
+            }
+            lassign $fields pin index
+            if {![dict exists $found $pin] || [dict get $found $pin] < $index} { dict set found $pin $index }
+        }
+        close $file
+    }
+    return $found
+}
+
+proc eco_slack {pin side} {
+    set object [get_pins -quiet $pin]
+    if {![llength $object]} { set object [get_ports -quiet $pin] }
+    if {[llength $object] != 1} { error "no pin or port $pin" }
+    set value [get_property $object slack_$side]
+    if {$value eq "" || ![string is double -strict $value]} { return 1e30 }
+    return $value
+}
+
+switch $eco_step {
+    extract {
+        load_stage $eco_from
+        extract_to $build/$eco_from.spef
+    }
+
+    clock {
+        eco_open
+        set out [open $::env(ECO_OUT) w]
+        puts $out "# generated by flow/eco.tcl (clock step) from $eco_from: clock nets over $eco_slew_ps ps of pin slew at [lindex $corners 0]"
+        set nets [dict create]
+        foreach pin [get_pins -hierarchical {*/CLK */clk}] {
+            set slew [get_property $pin slew_max]
+            if {$slew eq "" || $slew <= $eco_slew_ps} continue
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            if {$net eq "NULL"} continue
+            set worst [expr {[dict exists $nets [$net getName]] ? max($slew, [dict get $nets [$net getName]]) : $slew}]
+            dict set nets [$net getName] $worst
+        }
+        set block [ord::get_db_block]
+        foreach name [lsort [dict keys $nets]] {
+            set slew [dict get $nets $name]
+            set net [$block findNet $name]
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} { puts "clock ECO: $name has no driver, left"; continue }
+            set master [[$driver getInst] getMaster]
+            if {![regexp {^(BUF|HB)} [$master getName]]} {
+                puts [format "clock ECO: %s at %.1f ps is driven by %s, left" $name $slew [$master getName]]
+                puts $out [format "# left: %s %.1f ps, driven by %s" $name $slew [$master getName]]
+                continue
+            }
+            set sinks {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                lappend sinks [concat [eco_iterm_xy $iterm] [list [eco_iterm_name $iterm]]]
+            }
+            set count [expr {min([llength $sinks], $slew >= $eco_split_ps ? 3 : 2)}]
+            if {$count < 2} { puts "clock ECO: $name has one sink, left"; continue }
+            set xs [lmap s $sinks {lindex $s 0}]
+            set ys [lmap s $sinks {lindex $s 1}]
+            set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+            set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] $sinks]
+            set groups {}
+            for {set k 0} {$k < $count} {incr k} {
+                set first [expr {$k * [llength $sorted] / $count}]
+                set last [expr {($k + 1) * [llength $sorted] / $count - 1}]
+                set part [lrange $sorted $first $last]
+                set x [expr {[tcl::mathop::+ {*}[lmap s $part {lindex $s 0}]] / double([llength $part])}]
+                set y [expr {[tcl::mathop::+ {*}[lmap s $part {lindex $s 1}]] / double([llength $part])}]
+                lappend groups [list [format %.3f [eco_um $x]] [format %.3f [eco_um $y]] [lmap s $part {lindex $s 2}]]
+            }
+            puts [format "clock ECO: %s at %.1f ps, %d sinks in %d groups, driver %s" $name $slew [llength $sinks] $count [$master getName]]
+            puts $out [format "# %s at %.1f ps, %d sinks" $name $slew [llength $sinks]]
+            puts $out [list eco_split [[$driver getInst] getName] $groups]
+        }
+        close $out
+    }
+
+    port {
+        # the delay cells that the clock tree stage put ahead of port
+        # registers were chosen on estimated wires; each is resized to bring
+        # its registers nearest their clock's mean arrival at SS
+        eco_open
+        set means [dict create]
+        foreach clock {clk_core clk_d2 clk_d4 clk_fab} { dict set means $clock [mean_clock_arrival $clock ss] }
+        source $::env(FLOW_DIR)/clock_moves.tcl
+        proc eco_port_offsets {inst means} {
+            # the arrivals are read from the timing graph, so it is brought up
+            # to date first
+            sta::worst_slack_cmd max
+            set offsets {}
+            foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+                if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+                set pin [get_pins [eco_iterm_name $iterm]]
+                set clock [lindex [dict keys [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]] 0]
+                if {$clock eq ""} continue
+                lappend offsets [expr {[clock_pin_arrival $pin] - [dict get $means $clock]}]
+            }
+            return $offsets
+        }
+        proc port_delay_clock {inst} {
+            foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+                if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+                set pin [get_pins [eco_iterm_name $iterm]]
+                return [lindex [dict keys [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]] 0]
+            }
+            return ""
+        }
+        set out [open $::env(ECO_OUT) w]
+        puts $out "# generated by flow/eco.tcl (port step) from $eco_from: port register delay cells resized at [lindex $corners 0]"
+        foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+                          [lmap inst [[ord::get_db_block] getInsts] {expr {[string match port_clock_delay_* [$inst getName]] ? $inst : [continue]}}]] {
+            set name [$inst getName]
+            set offsets [eco_port_offsets $inst $means]
+            if {![llength $offsets]} continue
+            set worst [tcl::mathfunc::max {*}[lmap o $offsets {expr {abs($o)}}]]
+            set before [[$inst getMaster] getName]
+            # sign-off holds port registers within 5% of the period of their
+            # clock's mean; those past half of that are resized
+            set clock [port_delay_clock $inst]
+            set target [expr {max($eco_port_target_ps, 0.025 * [get_property [get_clocks $clock] period])}]
+            if {$worst <= $target} {
+                puts [format "port ECO: %-32s %-9s %-22s worst offset %6.1f ps, kept" $name $clock $before $worst]
+                continue
+            }
+            set best $before
+            set best_worst $worst
+            foreach master $eco_port_cells {
+                replace_cell $name $master
+                set trial [tcl::mathfunc::max {*}[lmap o [eco_port_offsets $inst $means] {expr {abs($o)}}]]
+                if {$trial < $best_worst} { set best $master; set best_worst $trial }
+            }
+            replace_cell $name $best
+            puts [format "port ECO: %-32s %-9s %-22s worst offset %6.1f ps, %s %6.1f ps" $name $clock $before $worst $best $best_worst]
+            puts $out [format "# %s: worst offset %.1f ps with %s, %.1f ps with %s" $name $worst $before $best_worst $best]
+            if {$best ne $before} { puts $out [list eco_swap $name $best] }
+        }
+        close $out
+    }
+
+    setup {
+        # cells on the failing paths move to the SLVT flavour of the same
+        # footprint, which needs no placement change; a swap is kept only
+        # where the endpoint gains and no hold endpoint of the cell's nets
+        # drops under the margin at this corner
+        eco_open
+        set corner [lindex $corners 0]
+        set out [open $::env(ECO_OUT) w]
+        puts $out "# generated by flow/eco.tcl (setup step) from $eco_from at $corner with [file tail $sdc_file]"
+        set swapped [dict create]
+        set block [ord::get_db_block]
+        for {set pass 1} {$pass <= 5} {incr pass} {
+            set ends [find_timing_paths -path_delay max -slack_max $eco_setup_margin_ps -group_path_count 500 \
+                          -endpoint_path_count 1]
+            puts "setup ECO pass $pass: [llength $ends] endpoints under $eco_setup_margin_ps ps at $corner"
+            if {![llength $ends]} break
+            # the paths are read in full before any swap, since a swap
+            # invalidates the timer's path objects
+            set paths {}
+            foreach end $ends {
+                set endpoint [get_full_name [get_property $end endpoint]]
+                set insts {}
+                foreach point [get_property $end points] {
+                    set db_pin [sta::sta_to_db_pin [get_property $point pin]]
+                    if {$db_pin eq "NULL" || $db_pin eq ""} continue
+                    set inst [$db_pin getInst]
+                    if {[lsearch -exact $insts $inst] < 0} { lappend insts $inst }
+                }
+                lappend paths [list $endpoint $insts]
+            }
+            set gained 0
+            foreach entry $paths {
+                lassign $entry endpoint insts
+                foreach inst $insts {
+                    if {[dict exists $swapped [$inst getName]]} continue
+                    set master [[$inst getMaster] getName]
+                    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} continue
+                    if {[regexp {^(ICG|SDF|DFF|DHL|DLL|HB|TIE)} $master]} continue
+                    set faster [[ord::get_db] findMaster ${stem}SL]
+                    if {$faster eq "NULL"} continue
+                    set before [eco_slack $endpoint max]
+                    set loads {}
+                    foreach iterm [$inst getITerms] {
+                        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                        foreach load [[$iterm getNet] getITerms] {
+                            if {[$load isInputSignal]} { lappend loads [eco_iterm_name $load] }
+                        }
+                    }
+                    set hold_before [lmap load $loads {eco_slack $load min}]
+                    replace_cell [$inst getName] ${stem}SL
+                    set hold_ok 1
+                    foreach load $loads old $hold_before {
+                        set now [eco_slack $load min]
+                        if {$now < $eco_hold_margin_ps && $now < $old - 0.5} { set hold_ok 0 }
+                    }
+                    if {$hold_ok && [eco_slack $endpoint max] > $before + 0.5} {
+                        dict set swapped [$inst getName] ${stem}SL
+                        puts $out [list eco_swap [$inst getName] ${stem}SL]
+                        incr gained
+                    } else {
+                        replace_cell [$inst getName] $master
+                    }
+                    if {[eco_slack $endpoint max] >= $eco_setup_margin_ps} break
+                }
+            }
+            if {!$gained} break
+        }
+        close $out
+        puts "setup ECO at $corner: [dict size $swapped] cells moved to SLVT"
+        report_worst_slack -max
+        report_worst_slack -min
+    }
+
+    hold {
+        eco_open
+        set corner [lindex $corners 0]
+        if {[llength $corners] != 1} { error "the hold step needs one corner in VIEW_CORNER" }
+        set cap [expr {[eco_env ECO_SETUP_CAP 0] == 1}]
+        set top [expr {[llength $eco_ladder] - 1}]
+        set index_of [dict create]
+        set status [dict create]
+        set wishes [eco_read_table [eco_env ECO_WISH]]
+        dict for {pin index} $wishes {
+            eco_delay $pin [lindex $eco_ladder $index]
+            dict set index_of $pin $index
+            dict set status $pin wished
+        }
+        for {set pass 1} {$pass <= 4} {incr pass} {
+            set ends [find_timing_paths -path_delay min -slack_max $eco_hold_margin_ps -group_path_count 5000 \
+                          -endpoint_path_count 1]
+            set pins {}
+            foreach end $ends {
+                set name [get_full_name [get_property $end endpoint]]
+                # output ports are left to the port budgets
+                if {[string first / $name] < 0} continue
+                if {[dict exists $status $name] && [dict get $status $name] in {limited top}} continue
+                lappend pins $name
+            }
+            puts "hold ECO pass $pass: [llength $pins] endpoints under $eco_hold_margin_ps ps at $corner"
+            if {![llength $pins]} break
+            foreach pin $pins {
+                set index [expr {[dict exists $index_of $pin] ? [dict get $index_of $pin] : 0}]
+                set start $index
+                set hold [eco_slack $pin min]
+                while {$hold < $eco_hold_margin_ps && $index < $top} {
+                    incr index
+                    eco_delay $pin [lindex $eco_ladder $index]
+                    set hold [eco_slack $pin min]
+                    if {$cap && [eco_slack $pin max] < $eco_setup_margin_ps} {
+                        incr index -1
+                        eco_delay $pin [lindex $eco_ladder $index]
+                        dict set status $pin limited
+                        break
+                    }
+                }
+                if {$hold < $eco_hold_margin_ps && $index == $top} { dict set status $pin top }
+                if {![dict exists $status $pin]} { dict set status $pin fixed }
+                dict set index_of $pin $index
+            }
+        }
+        # wished steps that break setup here come down
+        if {$cap} {
+            dict for {pin index} $index_of {
+                while {$index > 0 && [eco_slack $pin max] < $eco_setup_margin_ps} {
+                    incr index -1
+                    eco_delay $pin [lindex $eco_ladder $index]
+                    dict set status $pin limited
+                }
+                dict set index_of $pin $index
+            }
+        }
+        set out [open $::env(ECO_OUT) w]
+        puts $out "# generated by flow/eco.tcl (hold step) from $eco_from at $corner with [file tail $sdc_file]"
+        puts $out "# pin\tladder step\thold slack ps\tsetup slack ps\tstatus"
+        set limited 0
+        foreach pin [lsort [dict keys $index_of]] {
+            set index [dict get $index_of $pin]
+            if {[dict get $status $pin] in {limited top}} { incr limited }
+            puts $out [format "%s\t%d\t%.1f\t%.1f\t%s" $pin $index [eco_slack $pin min] [eco_slack $pin max] [dict get $status $pin]]
+        }
+        close $out
+        puts "hold ECO at $corner: [dict size $index_of] pins with delay cells, $limited not mended"
+        report_worst_slack -min
+        report_worst_slack -max
+    }
+
+    route {
+        load_stage $eco_from
+        set ::clock_tree_built 1
+        read_sdc $sdc_file
+        foreach file [eco_env ECO_EDITS] { source $file }
+        set delays [eco_read_table [eco_env ECO_DELAYS]]
+        dict for {pin index} $delays { eco_delay $pin [lindex $eco_ladder $index] }
+        puts "ECO: [dict size $delays] pins with delay cells, [dict size $::eco_changed] instances added or moved"
+
+        # only the new and moved cells are legalized, with a site of room on
+        # each side
+        set block [ord::get_db_block]
+        set unlocked {}
+        foreach inst [$block getInsts] {
+            if {[dict exists $::eco_changed [$inst getName]]} continue
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend unlocked $inst
+            }
+        }
+        set padded {}
+        foreach name [dict keys $::eco_changed] {
+            set cell [get_cells -quiet $name]
+            if {[llength $cell] != 1} { error "no cell for instance $name" }
+            lappend padded $cell
+        }
+        if {[llength $padded]} { set_placement_padding -instances $padded -left 1 -right 1 }
+        detailed_placement
+        foreach inst $unlocked { $inst setPlacementStatus PLACED }
+        check_placement
+
+        # every signal net is routed again, globally and then in detail, with
+        # the route stage's settings. an incremental detailed route of the
+        # touched nets and their row neighbours stopped twice on a pin without
+        # an access point (DRT-1231) on an untouched register, and with the
+        # nets of every cell within 1 um (2,513 nets) it left 439 violations
+        # after 64 iterations.
+        set count 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr count
+            }
+        }
+        puts "ECO: wires of $count nets removed"
+        routing_layers
+        global_route -congestion_iterations 30 -congestion_report_file $build/reports/$::env(ECO_TO)_congestion.rpt -verbose
+        repair_antennas -iterations 5 -ratio_margin 20
+        check_placement
+        detailed_route -output_drc $build/reports/$::env(ECO_TO)_drc.rpt -droute_end_iter 64 -verbose 1
+        check_antennas -report_file $build/reports/$::env(ECO_TO)_antenna.rpt
+        set_propagated_clock [all_clocks]
+        prepare_repair
+        estimate_parasitics -global_routing
+        report_stage $::env(ECO_TO)
+        save_stage $::env(ECO_TO)
+    }
+
+    default { error "unknown ECO_STEP $eco_step" }
+}

@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/report.tcl
 
-load_stage 5_route
+load_stage 5_3_eco
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -17,9 +17,7 @@ write_def $build/6_final.def
 write_verilog $build/6_final.v
 
 # extracted timing, one parasitics file read for each corner
-define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/6_final.spef
+extract_to $build/6_final.spef
 foreach corner {ss ff} {
     read_spef -corner $corner $build/6_final.spef
 }

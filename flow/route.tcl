@@ -8,8 +8,7 @@ set_propagated_clock [all_clocks]
 prepare_repair
 
 # global route, signal on M2 to M7
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+routing_layers
 global_route -congestion_iterations 30 -congestion_report_file $build/reports/5_congestion.rpt -verbose
 
 # setup repair on routed estimates at both corners

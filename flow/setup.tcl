@@ -50,3 +50,36 @@ proc save_stage {name} {
     global_connect
     write_db $build/$name.odb
 }
+
+# the technology LEF gives the cuts no resistance, so extraction takes the
+# platform's values per cut from its RC script (kohm there, ohm here)
+proc set_via_resistances {} {
+    global platform_dir
+    set file [open $platform_dir/setRC.tcl]
+    set count 0
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kohm]} {
+            set tech_layer [[ord::get_db_tech] findLayer $layer]
+            if {$tech_layer eq "NULL"} { error "via layer $layer of setRC.tcl is not in the technology" }
+            $tech_layer setResistance [expr {1000.0 * $kohm}]
+            incr count
+        }
+    }
+    close $file
+    if {!$count} { error "no via resistance found in $platform_dir/setRC.tcl" }
+}
+
+proc extract_to {spef} {
+    global platform_dir
+    set_via_resistances
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+}
+
+# signal on M2 to M7, clocks from M4
+proc routing_layers {} {
+    global min_routing_layer max_routing_layer min_clock_routing_layer
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+    set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+}
