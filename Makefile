@@ -74,43 +74,59 @@ $(BUILD)/5_route.odb: $(BUILD)/4_5_hold_shift_ff.odb flow/route.tcl flow/report.
 # ECO on the routed database, one step a session (flow/eco.tcl)
 # round A splits clock nets over the slew limit; round B resizes the port
 # register delay cells, moves cells of failing setup paths to SLVT, and adds
-# hold delay cells, tried at FF and TT in one session each, then at SS in
-# shift and func mode with setup watched. each round ends in a new route.
+# hold delay cells; round C splits clock nets again, sizes up drivers over the
+# slew and capacitance limits and adds hold delay cells again. each round ends in a new route.
 ECO_DIR := $(BUILD)/eco
 ECO_RUN := $(OPENROAD) flow/eco.tcl
 ECO_INPUTS := flow/eco.tcl flow/setup.tcl flow/report.tcl $(FUNC_SDC)
 ECO_B_EDITS := $(ECO_DIR)/b_port.tcl $(ECO_DIR)/b_setup.tcl
-ECO_HOLD = ECO_STEP=hold ECO_FROM=5_2_eco_clock ECO_EDITS="$(ECO_B_EDITS)" ECO_OUT=$@
-eco: $(BUILD)/5_3_eco.odb
+ECO_C_EDITS := $(ECO_DIR)/c_clock.tcl $(ECO_DIR)/c_electrical.tcl
+eco: $(BUILD)/5_4_eco.odb
 $(ECO_DIR):
 	mkdir -p $@
-$(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(ECO_INPUTS)
-	ECO_STEP=extract ECO_FROM=5_route $(ECO_RUN) 2>&1 | tee $(LOGS)/5_2_extract.log
+$(BUILD)/%.spef: $(BUILD)/%.odb $(ECO_INPUTS)
+	ECO_STEP=extract ECO_FROM=$* $(ECO_RUN) 2>&1 | tee $(LOGS)/$*_extract.log
 $(ECO_DIR)/a_clock.tcl: $(BUILD)/5_route.spef $(ECO_INPUTS) | $(ECO_DIR)
-	ECO_STEP=clock ECO_FROM=5_route VIEW_CORNER=tt ECO_OUT=$@ $(ECO_RUN) 2>&1 | tee $(LOGS)/5_2_clock.log
+	ECO_STEP=clock ECO_FROM=5_route VIEW_CORNER=tt ECO_OUT=$@ $(ECO_RUN) 2>&1 | tee $(LOGS)/a_clock.log
 $(BUILD)/5_2_eco_clock.odb: $(ECO_DIR)/a_clock.tcl $(ECO_INPUTS)
 	ECO_STEP=route ECO_FROM=5_route ECO_TO=5_2_eco_clock ECO_EDITS=$< $(ECO_RUN) 2>&1 | tee $(LOGS)/5_2_eco_clock.log
-$(BUILD)/5_2_eco_clock.spef: $(BUILD)/5_2_eco_clock.odb $(ECO_INPUTS)
-	ECO_STEP=extract ECO_FROM=5_2_eco_clock $(ECO_RUN) 2>&1 | tee $(LOGS)/5_3_extract.log
 $(ECO_DIR)/b_port.tcl: $(BUILD)/5_2_eco_clock.spef flow/clock_moves.tcl $(ECO_INPUTS)
-	ECO_STEP=port ECO_FROM=5_2_eco_clock VIEW_CORNER=ss ECO_OUT=$@ $(ECO_RUN) 2>&1 | tee $(LOGS)/5_3_port.log
+	ECO_STEP=port ECO_FROM=5_2_eco_clock VIEW_CORNER=ss ECO_OUT=$@ $(ECO_RUN) 2>&1 | tee $(LOGS)/b_port.log
 $(ECO_DIR)/b_setup.tcl: $(ECO_DIR)/b_port.tcl $(ECO_INPUTS)
-	ECO_STEP=setup ECO_FROM=5_2_eco_clock VIEW_CORNER=ss ECO_EDITS=$< ECO_OUT=$@ $(ECO_RUN) 2>&1 | tee $(LOGS)/5_3_setup.log
-$(ECO_DIR)/b_hold_func_ff.tsv $(ECO_DIR)/b_hold_func_tt.tsv: $(ECO_DIR)/b_hold_func_%.tsv: $(ECO_B_EDITS) $(ECO_INPUTS)
-	$(ECO_HOLD) VIEW_CORNER=$* $(ECO_RUN) 2>&1 | tee $(LOGS)/5_3_hold_func_$*.log
-$(ECO_DIR)/b_hold_shift_ff.tsv $(ECO_DIR)/b_hold_shift_tt.tsv: $(ECO_DIR)/b_hold_shift_%.tsv: $(ECO_B_EDITS) constraints/sic_shift.sdc $(ECO_INPUTS)
-	$(ECO_HOLD) SDC=$(SHIFT_SDC) VIEW_CORNER=$* $(ECO_RUN) 2>&1 | tee $(LOGS)/5_3_hold_shift_$*.log
-ECO_WISHES := $(addprefix $(ECO_DIR)/b_hold_,func_ff.tsv func_tt.tsv shift_ff.tsv shift_tt.tsv)
-$(ECO_DIR)/b_hold_shift_ss.tsv: $(ECO_WISHES) $(ECO_INPUTS)
-	$(ECO_HOLD) SDC=$(SHIFT_SDC) VIEW_CORNER=ss ECO_SETUP_CAP=1 ECO_WISH="$(ECO_WISHES)" $(ECO_RUN) 2>&1 | tee $(LOGS)/5_3_hold_shift_ss.log
-$(ECO_DIR)/b_hold_func_ss.tsv: $(ECO_DIR)/b_hold_shift_ss.tsv $(ECO_INPUTS)
-	$(ECO_HOLD) VIEW_CORNER=ss ECO_SETUP_CAP=1 ECO_WISH=$< $(ECO_RUN) 2>&1 | tee $(LOGS)/5_3_hold_func_ss.log
+	ECO_STEP=setup ECO_FROM=5_2_eco_clock VIEW_CORNER=ss ECO_EDITS=$< ECO_OUT=$@ $(ECO_RUN) 2>&1 | tee $(LOGS)/b_setup.log
+$(ECO_DIR)/c_clock.tcl: $(BUILD)/5_3_eco.spef $(ECO_INPUTS)
+	ECO_STEP=clock ECO_ROUND=c ECO_FROM=5_3_eco VIEW_CORNER=tt ECO_OUT=$@ $(ECO_RUN) 2>&1 | tee $(LOGS)/c_clock.log
+$(ECO_DIR)/c_electrical.tcl: $(ECO_DIR)/c_clock.tcl $(ECO_INPUTS)
+	ECO_STEP=electrical ECO_ROUND=c ECO_FROM=5_3_eco VIEW_CORNER=ss ECO_EDITS=$< ECO_OUT=$@ $(ECO_RUN) 2>&1 | tee $(LOGS)/c_electrical.log
+
+# a hold round: $(1) its letter, $(2) the database it starts from, $(3) its
+# edit scripts, $(4) its hold margin in ps. FF and TT sessions of each mode give the steps that each
+# endpoint wants; the SS sessions take them, shift first, with setup watched.
+define eco_hold_round
+$(ECO_DIR)/$(1)_hold_func_ff.tsv $(ECO_DIR)/$(1)_hold_func_tt.tsv: $(ECO_DIR)/$(1)_hold_func_%.tsv: $(3) $(ECO_INPUTS)
+	ECO_STEP=hold ECO_ROUND=$(1) ECO_HOLD_MARGIN=$(4) ECO_FROM=$(2) ECO_EDITS="$(3)" ECO_OUT=$$@ VIEW_CORNER=$$* $(ECO_RUN) 2>&1 | tee $(LOGS)/$(1)_hold_func_$$*.log
+$(ECO_DIR)/$(1)_hold_shift_ff.tsv $(ECO_DIR)/$(1)_hold_shift_tt.tsv: $(ECO_DIR)/$(1)_hold_shift_%.tsv: $(3) constraints/sic_shift.sdc $(ECO_INPUTS)
+	ECO_STEP=hold ECO_ROUND=$(1) ECO_HOLD_MARGIN=$(4) ECO_FROM=$(2) ECO_EDITS="$(3)" ECO_OUT=$$@ SDC=$(SHIFT_SDC) VIEW_CORNER=$$* $(ECO_RUN) 2>&1 | tee $(LOGS)/$(1)_hold_shift_$$*.log
+$(ECO_DIR)/$(1)_hold_shift_ss.tsv: $(addprefix $(ECO_DIR)/$(1)_hold_,func_ff.tsv func_tt.tsv shift_ff.tsv shift_tt.tsv) $(ECO_INPUTS)
+	ECO_STEP=hold ECO_ROUND=$(1) ECO_HOLD_MARGIN=$(4) ECO_FROM=$(2) ECO_EDITS="$(3)" ECO_OUT=$$@ SDC=$(SHIFT_SDC) VIEW_CORNER=ss ECO_SETUP_CAP=1 \
+	    ECO_WISH="$(addprefix $(ECO_DIR)/$(1)_hold_,func_ff.tsv func_tt.tsv shift_ff.tsv shift_tt.tsv)" $(ECO_RUN) 2>&1 | tee $(LOGS)/$(1)_hold_shift_ss.log
+$(ECO_DIR)/$(1)_hold_func_ss.tsv: $(ECO_DIR)/$(1)_hold_shift_ss.tsv $(ECO_INPUTS)
+	ECO_STEP=hold ECO_ROUND=$(1) ECO_HOLD_MARGIN=$(4) ECO_FROM=$(2) ECO_EDITS="$(3)" ECO_OUT=$$@ VIEW_CORNER=ss ECO_SETUP_CAP=1 ECO_WISH=$$< $(ECO_RUN) 2>&1 | tee $(LOGS)/$(1)_hold_func_ss.log
+endef
+$(eval $(call eco_hold_round,b,5_2_eco_clock,$(ECO_B_EDITS),8))
+# round C's margin is wider: after round B's new route, 52 endpoints at FF
+# missed by up to 14.3 ps where the analysis had left 8 ps
+$(eval $(call eco_hold_round,c,5_3_eco,$(ECO_C_EDITS),12))
+
 $(BUILD)/5_3_eco.odb: $(ECO_DIR)/b_hold_func_ss.tsv $(ECO_B_EDITS) $(ECO_INPUTS)
 	ECO_STEP=route ECO_FROM=5_2_eco_clock ECO_TO=5_3_eco ECO_EDITS="$(ECO_B_EDITS)" ECO_DELAYS=$< \
 	    $(ECO_RUN) 2>&1 | tee $(LOGS)/5_3_eco.log
+$(BUILD)/5_4_eco.odb: $(ECO_DIR)/c_hold_func_ss.tsv $(ECO_C_EDITS) $(ECO_INPUTS)
+	ECO_STEP=route ECO_ROUND=c ECO_FROM=5_3_eco ECO_TO=5_4_eco ECO_EDITS="$(ECO_C_EDITS)" ECO_DELAYS=$< \
+	    $(ECO_RUN) 2>&1 | tee $(LOGS)/5_4_eco.log
 
 finish: $(BUILD)/6_final.odb
-$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb flow/finish.tcl flow/report.tcl $(FUNC_SDC)
+$(BUILD)/6_final.odb: $(BUILD)/5_4_eco.odb flow/finish.tcl flow/report.tcl $(FUNC_SDC)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
 	$(PYTHON_EXE) flow/stream.py $(BUILD)/6_final.def $(BUILD)/6_final.gds 2>&1 | tee $(LOGS)/6_stream.log
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/reports/6_final_boxes.tsv $(BUILD)/6_final.png

@@ -4,14 +4,17 @@
 #            among clones of their driver; writes the edit script ECO_OUT
 #   port     delay cells ahead of port registers are resized toward their
 #            clock's mean arrival at SS; writes the edit script ECO_OUT
+#   electrical  drivers of pins over the slew or capacitance limit are
+#            sized up; writes the edit script ECO_OUT
 #   setup    cells on paths under the setup margin at SS move to their
 #            SLVT flavour; writes the edit script ECO_OUT
 #   hold     delay cells at hold endpoints of one mode (SDC) and one corner
 #            (VIEW_CORNER), tried on the extracted parasitics; reads the
 #            wishes of earlier sessions (ECO_WISH) and writes ECO_OUT
 #   route    applies ECO_EDITS and the delay cells of ECO_DELAYS, legalizes
-#            only the new and moved cells, routes every signal net again from
-#            a new global route and saves ECO_TO
+#            only the new and moved cells, routes the signal nets again from
+#            a new global route, keeping the wires of untouched clock nets,
+#            and saves ECO_TO
 # Analysis steps load ECO_FROM, its parasitics and the edit scripts ECO_EDITS.
 # A cell added in a session has no parasitics there: its nets count pin
 # capacitance only, so a delay cell's input wire is missed (up to 6 ps of hold
@@ -23,18 +26,21 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/report.tcl
 
-set eco_step $::env(ECO_STEP)
-set eco_from $::env(ECO_FROM)
 proc eco_env {name {default ""}} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
     return $default
 }
+set eco_step $::env(ECO_STEP)
+set eco_from $::env(ECO_FROM)
+# the round's letter, which names the clones of clock drivers
+set ::eco_round [eco_env ECO_ROUND a]
 
 set eco_slew_ps 55.0
 set eco_split_ps 80.0
 set eco_hold_margin_ps [eco_env ECO_HOLD_MARGIN 8.0]
 set eco_setup_margin_ps 10.0
 set eco_port_target_ps 20.0
+set eco_load_buffer BUFx4f_ASAP7_75t_SL
 set eco_ladder {
     {}
     {HB1xp67_ASAP7_75t_L}
@@ -90,8 +96,11 @@ proc eco_split {driver_name groups} {
         if {$index == 0} {
             set inst $driver
         } else {
-            set inst [odb::dbInst_create $block [$driver getMaster] ${driver_name}_split$index]
-            set new_net [odb::dbNet_create $block [$net getName]_split$index]
+            # a clone of a later round carries the round's letter
+            set suffix [expr {$::eco_round eq "a" ? "split$index" : "split$::eco_round$index"}]
+            set inst [odb::dbInst_create $block [$driver getMaster] ${driver_name}_$suffix]
+            set new_net [odb::dbNet_create $block [$net getName]_$suffix]
+            if {$inst eq "NULL" || $new_net eq "NULL"} { error "clone ${driver_name}_$suffix exists already" }
             $new_net setSigType CLOCK
             [$inst findITerm A] connect $input
             [$inst findITerm Y] connect $new_net
@@ -106,6 +115,17 @@ proc eco_split {driver_name groups} {
         dict set ::eco_changed [$inst getName] 1
         incr index
     }
+}
+
+# a buffer beside a driver that has no larger size takes over its loads
+proc eco_buffer {driver_pin master} {
+    set iterm [eco_iterm $driver_pin]
+    set net [$iterm getNet]
+    lassign [eco_iterm_xy $iterm] x y
+    set added [insert_buffer -buffer_cell $master -net [get_nets -of_objects [get_pins $driver_pin]] \
+        -location [list [eco_um $x] [eco_um $y]] -buffer_name eco_load -net_name eco_load_net]
+    dict set ::eco_changed [get_full_name $added] 1
+    dict set ::eco_changed [[$iterm getInst] getName] 1
 }
 
 proc eco_swap {inst_name master} {
@@ -144,12 +164,29 @@ proc eco_delay {pin masters} {
 proc eco_open {} {
     global build eco_from sdc_file
     load_stage $eco_from
-    set ::clock_tree_built 1
-    read_sdc $sdc_file
-    set_propagated_clock [all_clocks]
+    # the parasitics come before the SDC, whose port budgets are taken from
+    # the registers' mean clock arrival when it is read: read first, the SDC
+    # took that reference from arrivals without wires, and scan_en hold
+    # misses of 66 ps in shift mode at SS went unseen
     set spef $build/$eco_from.spef
     if {![file exists $spef]} { error "no parasitics $spef: run the extract step first" }
     read_spef $spef
+    # in a test mode (test_mode held at 1) the clock gates' SE is held at 1,
+    # and the timer then passes no clock edge through them, which left every
+    # register behind a gate untimed here (sign-off times them): scan_en hold
+    # misses of 66 ps at SS went unseen. their SE is held at 0 instead, ahead
+    # of the SDC so that its mean arrival counts those registers too (the
+    # same -66.3 ps as sign-off then), and their enable checks are left out.
+    set file [open $sdc_file]
+    set ::eco_test_mode [regexp {set_case_analysis\s+1\s+\[get_ports\s+\{?test_mode\}?\]} [read $file]]
+    close $file
+    if {$::eco_test_mode} {
+        set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ ICG*"] \
+                                 -filter "lib_pin_name == SE"]
+    }
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
     foreach file [eco_env ECO_EDITS] { source $file }
 }
 
@@ -300,6 +337,89 @@ switch $eco_step {
         close $out
     }
 
+    electrical {
+        # drivers of pins over the slew or capacitance limit at this corner
+        # are sized up within their function and flavour
+        eco_open
+        set corner [lindex $corners 0]
+        set out [open $::env(ECO_OUT) w]
+        puts $out "# generated by flow/eco.tcl (electrical step) from $eco_from at $corner with [file tail $sdc_file]"
+        set block [ord::get_db_block]
+        set sized [dict create]
+        set buffered {}
+        proc eco_violators {} {
+            tee -variable report -quiet {report_check_types -max_slew -max_capacitance -violators}
+            set found {}
+            foreach line [split $report \n] {
+                if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit value slack]} {
+                    lappend found [list $pin $limit]
+                } elseif {[string match *VIOLATED* $line]} {
+                    error "unparsed violator line: $line"
+                }
+            }
+            return $found
+        }
+        proc eco_larger {master} {
+            global resize_dont_use
+            if {![regexp {^(.+?)x(p?[0-9]+)(f?)_ASAP7_75t_(L|R|SL)$} $master -> function size - flavour]} { return {} }
+            set drive [expr {[string index $size 0] eq "p" ? "0.[string range $size 1 end]" : $size}]
+            set found {}
+            foreach lib [get_libs *] {
+                foreach cell [get_lib_cells -quiet [get_name $lib]/${function}x*_ASAP7_75t_$flavour] {
+                    set name [get_name $cell]
+                    if {![regexp "^[string map {. \\.} $function]x(p?\[0-9\]+)(f?)_ASAP7_75t_$flavour\$" $name -> other]} continue
+                    set other_drive [expr {[string index $other 0] eq "p" ? "0.[string range $other 1 end]" : $other}]
+                    if {$other_drive <= $drive} continue
+                    set barred 0
+                    foreach pattern $resize_dont_use { if {[string match $pattern $name]} { set barred 1 } }
+                    if {!$barred && [lsearch -exact [lmap f $found {lindex $f 1}] $name] < 0} { lappend found [list $other_drive $name] }
+                }
+            }
+            return [lmap f [lsort -real -index 0 $found] {lindex $f 1}]
+        }
+        # one size step a pass for each driver, then the limits are read again
+        for {set pass 1} {$pass <= 4} {incr pass} {
+            set violators [eco_violators]
+            puts "electrical ECO pass $pass: [llength $violators] pins over their limit at $corner"
+            if {![llength $violators]} break
+            set stepped [dict create]
+            foreach entry $violators {
+                lassign $entry pin limit
+                set iterm [eco_iterm $pin]
+                set driver [expr {[$iterm isOutputSignal] ? $iterm : [[$iterm getNet] getFirstOutput]}]
+                if {$driver eq "NULL"} { puts "electrical ECO: $pin has no driver, left"; continue }
+                set inst [$driver getInst]
+                set name [$inst getName]
+                if {[dict exists $stepped $name] || ([dict exists $sized $name] && [dict get $sized $name] eq "top")} continue
+                set master [[$inst getMaster] getName]
+                set choices [eco_larger $master]
+                if {![llength $choices]} {
+                    set driver_pin [eco_iterm_name $driver]
+                    eco_buffer $driver_pin $eco_load_buffer
+                    puts "electrical ECO: $pin over $limit, driver $name ($master) has no larger size, $eco_load_buffer added"
+                    lappend buffered [list eco_buffer $driver_pin $eco_load_buffer]
+                    dict set sized $name top
+                    dict set stepped $name 1
+                    continue
+                }
+                replace_cell $name [lindex $choices 0]
+                puts "electrical ECO: $pin over $limit, driver $name $master to [lindex $choices 0]"
+                dict set sized $name [lindex $choices 0]
+                dict set stepped $name 1
+            }
+            if {![dict size $stepped]} break
+        }
+        set left [eco_violators]
+        puts "electrical ECO: [llength $left] pins over their limit left at $corner"
+        foreach entry $left { puts "  left: [join $entry { limit }]" }
+        dict for {name master} $sized {
+            if {$master ne "top"} { puts $out [list eco_swap $name $master] }
+        }
+        foreach line $buffered { puts $out $line }
+        close $out
+        puts "electrical ECO at $corner: [llength [lmap {k v} $sized {expr {$v eq "top" ? [continue] : $k}}]] drivers sized up"
+    }
+
     setup {
         # cells on the failing paths move to the SLVT flavour of the same
         # footprint, which needs no placement change; a swap is kept only
@@ -395,6 +515,7 @@ switch $eco_step {
                 set name [get_full_name [get_property $end endpoint]]
                 # output ports are left to the port budgets
                 if {[string first / $name] < 0} continue
+                if {$::eco_test_mode && [string match ICG* [[[[eco_iterm $name] getInst] getMaster] getName]]} continue
                 if {[dict exists $status $name] && [dict get $status $name] in {limited top}} continue
                 lappend pins $name
             }
@@ -477,33 +598,54 @@ switch $eco_step {
         foreach inst $unlocked { $inst setPlacementStatus PLACED }
         check_placement
 
-        # every signal net is routed again, globally and then in detail, with
-        # the route stage's settings. an incremental detailed route of the
-        # touched nets and their row neighbours stopped twice on a pin without
-        # an access point (DRT-1231) on an untouched register, and with the
-        # nets of every cell within 1 um (2,513 nets) it left 439 violations
-        # after 64 iterations.
-        set count 0
-        foreach net [$block getNets] {
-            if {[$net isSpecial]} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr count
+        # the signal nets are routed again, globally and then in detail, with
+        # the route stage's settings; clock nets keep their wires unless a
+        # changed cell is on them. an incremental detailed route of the
+        # touched nets and their row neighbours stopped twice on a pin
+        # without an access point (DRT-1231) on an untouched register, and
+        # with the nets of every cell within 1 um (2,513 nets) it left 439
+        # violations after 64 iterations. with the clock nets routed anew as
+        # well, 52 hold endpoints at FF missed by up to 14.3 ps at sign-off
+        # where the ECO's analysis had left them 8 ps; new clock wires are
+        # one cause of such a shift that keeping them rules out.
+        set touched [dict create]
+        foreach name [dict keys $::eco_changed] {
+            foreach iterm [[$block findInst $name] getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL"} { dict set touched [$net getName] 1 }
             }
         }
-        puts "ECO: wires of $count nets removed"
+        proc eco_unroute_all {block touched keep_clocks} {
+            set count 0
+            foreach net [$block getNets] {
+                if {[$net isSpecial]} continue
+                if {$keep_clocks && [$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} continue
+                set wire [$net getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                    incr count
+                }
+            }
+            return $count
+        }
+        puts "ECO: wires of [eco_unroute_all $block $touched 1] nets removed, untouched clock nets kept"
         routing_layers
         global_route -congestion_iterations 30 -congestion_report_file $build/reports/$::env(ECO_TO)_congestion.rpt -verbose
         repair_antennas -iterations 5 -ratio_margin 20
         check_placement
-        detailed_route -output_drc $build/reports/$::env(ECO_TO)_drc.rpt -droute_end_iter 64 -verbose 1
+        if {[catch {detailed_route -output_drc $build/reports/$::env(ECO_TO)_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+            puts "ECO: detailed routing stopped ($message); the clock nets are routed again too"
+            puts "ECO: wires of [eco_unroute_all $block $touched 0] nets removed"
+            global_route -congestion_iterations 30 -congestion_report_file $build/reports/$::env(ECO_TO)_congestion.rpt -verbose
+            detailed_route -output_drc $build/reports/$::env(ECO_TO)_drc.rpt -droute_end_iter 64 -verbose 1
+        }
+        # saved ahead of the reports
+        save_stage $::env(ECO_TO)
         check_antennas -report_file $build/reports/$::env(ECO_TO)_antenna.rpt
         set_propagated_clock [all_clocks]
         prepare_repair
         estimate_parasitics -global_routing
         report_stage $::env(ECO_TO)
-        save_stage $::env(ECO_TO)
     }
 
     default { error "unknown ECO_STEP $eco_step" }
