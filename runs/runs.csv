@@ -21,3 +21,5 @@ run,netlist,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 20,present RTL with scan chains,routing (global-route estimates),0.3,,-206.6,0,0,20473.8,crossing_evening.rst
 21,present RTL with scan chains,sign-off (divider taps without evening),7.3,,-65.2,0,0,16098,routed_signoff.rst
 22,present RTL with scan chains,sign-off (divider taps and crossing evening),1.0,,-67.1,0,0,16177,routed_signoff.rst clock_taps.rst
+23,present RTL with scan chains,sign-off after ECO rounds A and B,6.5,,-66.3,0,0,16190,eco.rst
+24,present RTL with scan chains,sign-off after ECO round C,8.1,,-10.6,0,0,16256,eco.rst

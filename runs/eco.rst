@@ -1,0 +1,160 @@
+ECO on the routed database
+==========================
+
+``flow/eco.tcl`` is the flow's ECO stage between routing (``5_route``) and
+finishing (``6_final``), run by ``make eco`` in three rounds. Each analysis
+step is an OpenROAD session of one mode and one corner on the extracted
+parasitics of the round's starting database (the platform's RC rules with
+its via resistances, the extraction that sign-off also makes: the clock pin
+slews it gave on ``5_route`` equal sign-off's to 0.1 ps). Each step writes
+an edit script or a table of delay cells under ``build/sic/eco/``, and the
+round's route step replays them, legalizes only the new and moved cells and
+routes again.
+
+Rounds on the present RTL
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Steps
+     - Edits
+   * - A, from ``5_route``
+     - clock (TT)
+     - 24 clock nets over 55 ps of pin slew at TT (worst 136.1 ps, the HB
+       delay cell ahead of u_div_d4_bank.enable) split into two or three
+       groups each, with a clone of the driver at each group's centre:
+       53 cells added or moved
+   * - B, from ``5_2_eco_clock``
+     - port (SS), setup (SS), hold (FF and TT in each mode, then shift SS
+       and func SS with setup watched), 8 ps margin
+     - 2 port register delay cells from HB2 to HB4 (ahead of
+       u_div_d4_rls.enable and u_basis.stage_load[6], 45.0 and 44.8 ps
+       early at SS, 21.6 and 21.4 ps after); 25 cells on the
+       paths under 10 ps of setup at SS to SLVT; delay cells at 102 pins
+   * - C, from ``5_3_eco``
+     - clock (TT), electrical (SS), hold as in B, 12 ps margin
+     - 12 clock nets split again; 17 drivers of pins over the slew or
+       capacitance limit sized up, one of them by two steps, and a BUFx4f
+       after one AOI21x1 that has no larger size; delay cells at 756 pins (333
+       D, 213 SI, 204 SE, 6 memory inputs), 383 of them one HB1 cell, the
+       largest HB4 + HB4 + HB2
+
+Findings on the way
+-------------------
+
+* Incremental routing. With only the touched nets routed again, detailed
+  routing stopped twice on DRT-1231 (no access point on the D pin of an
+  untouched register, delta_taken); with the nets of every cell within
+  1 um (2,513 nets) it left 439 violations after 64 iterations and 40
+  minutes. The route step therefore routes the signal nets again from a new
+  global route, which reached 0 violations in 22 to 24 minutes at 14
+  threads each time. From round C on, clock nets without a changed cell
+  keep their wires.
+* Round B's sign-off (``signoff run --record``, row in runs/signoff.csv):
+  setup +6.5 ps func SS; hold -14.3 ps func FF on 52 endpoints, where
+  round B's FF session had left at least 8 ps; scan_en hold -66.3 ps in
+  shift mode at SS on 27 endpoints, which no shift session had seen; 37
+  pins over the slew limit at SS (worst 451 ps against 320) and one net
+  over the capacitance limit (25.7 fF against 23.0); clock pin slew at TT
+  98.6 ps on 44 pins; port register skew passed in every corner. Round C
+  answers each of these.
+* The shift-mode blind spot. In shift mode the clock gates' SE is held at 1
+  through test_mode, and the timer then passes no clock edge through the
+  gates, so every register behind one was untimed in the ECO sessions,
+  while sign-off times them. With their SE held at 0 ahead of the SDC, the
+  session gives the same -66.31 ps as sign-off on the same path.
+* Reading order. The SDC takes its port budgets from the registers' mean
+  clock arrival when it is read, so the parasitics are read before it.
+* The setup session's own closing report once read -469.8 ps where a fresh
+  session replaying its swaps read -3.3 ps, so its closing figure is not
+  used.
+* The route step of round B ended with ``invalid command name "pt"`` after
+  its database and reports were written; the database loads whole and
+  routed. The cause was not found; the route step now saves its database
+  ahead of the reports.
+* The flow's own hold stages (``flow/hold.tcl``) read the SDC before their
+  parasitics and do not time the registers behind clock gates in shift
+  mode either; the ECO's sessions make up for both, and the hold stages
+  are unchanged.
+
+Result after round C
+--------------------
+
+``signoff run signoff/sic.toml --record`` on the database after round C
+(row in runs/signoff.csv, 17 minutes at 12 jobs):
+
+.. code-block:: text
+
+   SIGNOFF FAIL sic (not signed off): 25 passed; failed: clocks, electrical;
+   open: slack
+
+The clocks failure is only the pending row, which has nothing left under it:
+clock pin slew at TT is 54.1 ps at worst (limit 60; 136.1 ps before the
+ECO) and every port register lies within 5% of the period of its clock's
+mean in every corner. The row is removed with this record.
+
+Slack, worst per mode and corner (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func
+     - SS
+     - +8.1
+     - +15.7
+   * - func
+     - TT
+     - +174.9
+     - -1.8 (1 endpoint)
+   * - func
+     - FF
+     - +239.4
+     - -10.6 (11)
+   * - shift
+     - SS
+     - +1324.8
+     - +15.7
+   * - shift
+     - TT
+     - +1492.4
+     - -1.8 (1)
+   * - shift
+     - FF
+     - +1592.0
+     - -10.6 (11)
+
+Before the ECO the same checks read hold -21.3 ps func SS and -67.1 ps
+shift SS (runs/routed_signoff.rst). The remaining misses sit at the
+estimate registers (est_index, est_data), u_bank.stage_tap[6] and a few
+others, most behind clock leaf nets that round C split; the sessions that
+chose round C's delay cells saw those nets without wires.
+
+Electrical: 15 pins over the 320 ps slew limit at SS (worst _151640_/C
+445 ps and hold3056/Y 442 ps), u_bank.stage_tap[4].u_gate.u_icg/SE at
+335 ps at TT and 332 ps at FF, and _115917_/Y at 30.3 fF against 23.0 fF.
+None of them was over after round B; each new route moves some nets over.
+
+The database holds 122,180 instances (``5_4_eco`` report), 59.8% of the
+core. Passed with their figures: gatesim (24 of 24), equiv and rtl, lvs, drc (0
+violations), routing (0 router violations, 882,845 um of wire), ir (1.81%),
+power (32.78 mW at TT), placement (59.8% of the core), crossings, macros,
+grid, sdc, constrained, exceptions, corners, parasitics.
+
+The project's own checks on the same database: ``make scan-sim`` SCAN PASS
+(all eight chains); ``make check-floorplan`` PASS; ``make clock-report``
+FAIL on its limits, with crossing skew after credit at SS clk_d2 to
+clk_core -74.7 ps, clk_core to clk_d2 71.2, clk_core to clk_d4 156.4,
+clk_d4 to clk_core -120.2 ps (limit 80; FF 91.0 ps for clk_core to
+clk_d4), insertion at SS clk_core 362.7 ps (mean 307.9), clk_d2 348.5,
+clk_d4 502.3 (mean 390.4), clk_fab 95.5, and skew within clk_core 129.6 ps
+and clk_d4 135.5 ps after credit at SS. ``make views`` was not run.
+
+Next: a round D without clock edits (drivers over 90% of the slew limit
+sized up, hold delay cells at 12 ps margin) on this database, with the
+cost of one more route (24 minutes) and sign-off (17 minutes).

@@ -12,15 +12,17 @@ engine. It is one flat block, `sic`, in ASAP7 with six SRAM macros.
 ![layout](runs/routed.png)
 
 **Status: not signed off.** The present RTL, with eight scan chains, the
-clock tree stage's divider taps and crossing evening, and hold repaired in
-every mode and corner, routes clean and passes every sign-off check but two
-(runs/routed_signoff.rst): slack, with hold misses of up to 21.3 ps in func
-mode and 67.1 ps on scan_en in shift mode, and clocks, with clock pin slew
-of 136.1 ps at TT and two divider enable registers 69.3 ps from the clk_core
-mean at SS. Gate-level simulation, equivalence with the synthesized netlist
-and with the RTL, power, IR drop, DRC and LVS pass. Crossing skew meets the
-80 ps limit for the clk_d2 pairs but not for the clk_d4 pairs. The hold ECO
-on the routed database and the hand-placed trunk and H-tree are not built.
+clock tree stage's divider taps and crossing evening, hold repair in every
+mode and corner and three rounds of ECO on the routed database
+(runs/eco.rst), routes clean and passes every sign-off check but two: slack,
+with hold misses of up to 10.6 ps at FF and 1.8 ps at TT on 11 endpoints
+(setup and SS hold pass in both modes), and electrical, with 15 pins over
+the slew limit at SS and one net over the capacitance limit, moved there by
+the ECO's last route. Clock pin slew and port register skew now pass.
+Gate-level simulation, equivalence with the synthesized netlist and with
+the RTL, power, IR drop, DRC and LVS pass. Crossing skew meets the 80 ps
+limit for the clk_d2 pairs but not for the clk_d4 pairs, and the
+hand-placed trunk and H-tree are not built.
 
 **RTL freeze.** The RTL is frozen at this commit. Scan, the clock trees,
 routing and sign-off called for no RTL change, and coverage stays in CI
@@ -37,17 +39,17 @@ a report, a review or a failing test.
 | Receive latency, fixed | at most 6 clk_d4 cycles | 2 in every run | bench, all runs |
 | Transmit latency | at most 10 clk_d4 cycles | 9 worst (8 in `workload`) | bench, all runs |
 | Update time at 12 taps | at most 200 clk_d4 cycles | 144 (64 cycles at 8 taps, scaled by 144/64) | bench `workload` |
-| Setup, routed, every mode and corner | no negative slack | +1.0 ps func SS, +177.5 TT, +248.6 FF; shift +1319.4 ps SS | runs/routed_signoff.rst |
-| Hold, routed, every mode and corner | no negative slack | func -21.3 ps SS, -12.5 TT, -16.5 FF; shift -67.1 ps SS, -47.2 TT, -38.5 FF | runs/routed_signoff.rst |
-| Crossing skew per clock pair, after credit | 80 ps | SS: -77.0 (clk_d2 to clk_core), 74.4 (clk_core to clk_d2), 164.4 (clk_core to clk_d4), -123.6 ps (clk_d4 to clk_core); FF: -44.3, 47.4, 93.2, -82.5 ps | `scripts/clock_report.sh` on the routed database with its SPEF, runs/clock_taps.rst |
-| Insertion delay at SS, maximum (mean) | 350 ps (clk_core, clk_fab), 420 ps (divided), as targets | clk_core 370.3 (301.0), clk_d2 346.4, clk_d4 495.0 (384.8), clk_fab 94.2 ps; not padded | `scripts/clock_report.sh`, routed |
-| Skew within a domain, after credit | 80 ps | clk_core 129.6 ps, clk_d4 196.3 ps at SS | `scripts/clock_report.sh`, routed |
-| Static IR drop | 2% per rail | VDD 1.56%, VSS 1.81% | runs/routed_signoff.rst |
-| Power, workload at TT | none given | 32.73 mW, 19.93 mW of it in the macros | runs/routed_signoff.rst |
+| Setup, routed, every mode and corner | no negative slack | +8.1 ps func SS, +174.9 TT, +239.4 FF; shift +1324.8 ps SS | runs/eco.rst |
+| Hold, routed, every mode and corner | no negative slack | func +15.7 ps SS, -1.8 TT (1 endpoint), -10.6 FF (11); shift the same | runs/eco.rst |
+| Crossing skew per clock pair, after credit | 80 ps | SS: -74.7 (clk_d2 to clk_core), 71.2 (clk_core to clk_d2), 156.4 (clk_core to clk_d4), -120.2 ps (clk_d4 to clk_core); FF 91.0 ps for clk_core to clk_d4 | `make clock-report` on the final database with its SPEF, runs/eco.rst |
+| Insertion delay at SS, maximum (mean) | 350 ps (clk_core, clk_fab), 420 ps (divided), as targets | clk_core 362.7 (307.9), clk_d2 348.5, clk_d4 502.3 (390.4), clk_fab 95.5 ps; not padded | `make clock-report`, runs/eco.rst |
+| Skew within a domain, after credit | 80 ps | clk_core 129.6 ps, clk_d4 135.5 ps at SS | `make clock-report`, runs/eco.rst |
+| Static IR drop | 2% per rail | 1.81% worst rail | runs/eco.rst |
+| Power, workload at TT | none given | 32.78 mW, 19.93 mW of it in the macros | runs/eco.rst |
 | SLVT share | at most 35% of cells | 18.1% (placed) | runs/full_flow.rst |
-| Outline and utilization | 1.6:1, 54% | 233.66 x 146.07 um core (die 237.98 x 150.39 um), 54% at the floorplan, 59.6% routed | runs/routed_signoff.rst |
-| Instances | about 50,000 (estimate) | 101,235 logic cells and 6 macros; 120,518 instances routed | runs/routed_signoff.rst |
-| DRC, LVS, routing | clean | 0 violations, 0 opens, 0 shorts; the kit has no antenna rules | runs/routed_signoff.rst |
+| Outline and utilization | 1.6:1, 54% | 233.66 x 146.07 um core (die 237.98 x 150.39 um), 54% at the floorplan, 59.8% routed | runs/eco.rst |
+| Instances | about 50,000 (estimate) | 101,235 logic cells and 6 macros; 122,180 instances after the ECO | runs/eco.rst |
+| DRC, LVS, routing | clean | 0 violations, 0 opens, 0 shorts; the kit has no antenna rules | runs/eco.rst |
 
 The instance count is about twice the plan's estimate at every tap count.
 The RLS engine's four exact 32 x 18 complex multiply-accumulate units make
@@ -64,7 +66,7 @@ machine's `signoff` command; only its `SIGNOFF PASS` verdict is signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the model's tests, synthesis to global placement, the early constraint checks and the floorplan check |
-| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `hold`, `route`, `finish` | one flow stage each, each saving a database under `build/sic/`; `hold` is four sessions, func and shift mode at SS and FF |
+| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `hold`, `route`, `eco`, `finish` | one flow stage each, each saving a database under `build/sic/`; `hold` is four sessions, func and shift mode at SS and FF; `eco` is three rounds of ECO on the routed database, each of sessions of one mode and corner on extracted parasitics and a new route (runs/eco.rst) |
 | `make signoff` | every stage to GDS, then `signoff run signoff/sic.toml` and the project's own checks |
 | `make bench` | the testbench through sign-off's bench check |
 | `make phase-sim`, `make xprop-sim` | the divided-clock phase simulation and the four-state reset simulation |
@@ -108,16 +110,22 @@ reset, in Icarus) pass. `scripts/scan_shift_sim.sh` shifts a pattern
 through all eight chains of the final netlist in Verilator and passes.
 Sign-off's gatesim runs every bench run on the final netlist, and equiv and
 rtl prove it equal to the synthesized netlist and to the RTL
-(runs/routed_signoff.rst). `scripts/clock_report.sh` gives insertion
+(runs/eco.rst). `scripts/clock_report.sh` gives insertion
 delay, skew per domain and crossing skew with pessimism credit per clock
 pair, one corner a session; its credit agrees with the timer's on every
 path end.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure: hold (the ECO on the
-routed database is not built), clock pin slew and the divider enable
-registers' skew, crossing skew on the clk_d4 pairs, insertion delay, skew
+Every miss stands in `signoff/pending` with its figure: hold at FF and TT
+on 11 endpoints and the slew and capacitance limits on 16 pins after the
+ECO's last route, crossing skew on the clk_d4 pairs, insertion delay, skew
 within the clk_core and clk_d4 domains, and the hand-placed trunk and
-H-tree. The block is one flat level, so flat timing across levels and the
-sharing of the IR-drop limit between levels do not arise inside it.
+H-tree. The next step is a fourth ECO round without clock edits. Known
+weaknesses of the flow (runs/eco.rst): the hold stages before routing read
+the SDC before their parasitics and leave the registers behind clock gates
+untimed in shift mode, which the ECO's sessions make up for; the ECO routes
+all signal nets again in each round, which moves some nets over the limits;
+and one route step ended with an unexplained Tcl error after its database
+was written. The block is one flat level, so flat timing across levels and
+the sharing of the IR-drop limit between levels do not arise inside it.
