@@ -157,4 +157,16 @@ and clk_d4 135.5 ps after credit at SS. ``make views`` was not run.
 
 Next: a round D without clock edits (drivers over 90% of the slew limit
 sized up, hold delay cells at 12 ps margin) on this database, with the
-cost of one more route (24 minutes) and sign-off (17 minutes).
+cost of one more route (24 minutes) and sign-off (17 minutes). A first try
+of it, not landed, showed two faults to mend first:
+
+* At 90% of the limit the electrical step found 303 pins at SS, among them
+  the memories' write-mask pins on a tie cell's net, and put buffers after
+  tie cells, an HB4 hold cell and a BUFx24. The read-back stayed at 261
+  pins, because the nets it had changed still carried their old parasitics
+  in the session. The step should leave tie nets and macro pins out and
+  stop where its own changes make the reading stale.
+* It then sized up a buffer that it had added itself, by the name that the
+  session had given it (eco_load5644). A later session replaying the edit
+  script gives the buffer another name, and stopped with STA-0125. Added
+  cells need names of the flow's own, as the clock clones have.
