@@ -67,21 +67,30 @@ $(BUILD)/4_4_hold_shift_ss.odb: $(BUILD)/4_3_hold_ff.odb flow/hold.tcl flow/repo
 $(BUILD)/4_5_hold_shift_ff.odb: $(BUILD)/4_4_hold_shift_ss.odb flow/hold.tcl flow/report.tcl constraints/sic_shift.sdc
 	SDC=$(SHIFT_SDC) VIEW_CORNER=ff HOLD_FROM=4_4_hold_shift_ss HOLD_TO=4_5_hold_shift_ff $(OPENROAD) flow/hold.tcl 2>&1 | tee $(LOGS)/4_5_hold_shift_ff.log
 
+# the detailed router's result depends on its thread count, so each route
+# runs at the count that made the recorded database
+ROUTE_THREADS := 14
 route: $(BUILD)/5_route.odb
 $(BUILD)/5_route.odb: $(BUILD)/4_5_hold_shift_ff.odb flow/route.tcl flow/report.tcl $(FUNC_SDC)
-	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
+	FLOW_THREADS=12 $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
 # ECO on the routed database, one step a session (flow/eco.tcl)
 # round A splits clock nets over the slew limit; round B resizes the port
 # register delay cells, moves cells of failing setup paths to SLVT, and adds
 # hold delay cells; round C splits clock nets again, sizes up drivers over the
-# slew and capacitance limits and adds hold delay cells again. each round ends in a new route.
+# slew and capacitance limits and adds hold delay cells again; rounds D and E
+# do the last two again with 10% and 20% slew margin, and round F once more
+# with 10%. each round ends in a new route, of every signal net up to round E
+# and only of the changed cells' nets in round F.
 ECO_DIR := $(BUILD)/eco
 ECO_RUN := $(OPENROAD) flow/eco.tcl
 ECO_INPUTS := flow/eco.tcl flow/setup.tcl flow/report.tcl $(FUNC_SDC)
 ECO_B_EDITS := $(ECO_DIR)/b_port.tcl $(ECO_DIR)/b_setup.tcl
 ECO_C_EDITS := $(ECO_DIR)/c_clock.tcl $(ECO_DIR)/c_electrical.tcl
-eco: $(BUILD)/5_4_eco.odb
+ECO_D_EDITS := $(ECO_DIR)/d_electrical.tcl
+ECO_E_EDITS := $(ECO_DIR)/e_electrical.tcl
+ECO_F_EDITS := $(ECO_DIR)/f_electrical.tcl
+eco: $(BUILD)/5_8_eco.odb
 $(ECO_DIR):
 	mkdir -p $@
 $(BUILD)/%.spef: $(BUILD)/%.odb $(ECO_INPUTS)
@@ -89,7 +98,7 @@ $(BUILD)/%.spef: $(BUILD)/%.odb $(ECO_INPUTS)
 $(ECO_DIR)/a_clock.tcl: $(BUILD)/5_route.spef $(ECO_INPUTS) | $(ECO_DIR)
 	ECO_STEP=clock ECO_FROM=5_route VIEW_CORNER=tt ECO_OUT=$@ $(ECO_RUN) 2>&1 | tee $(LOGS)/a_clock.log
 $(BUILD)/5_2_eco_clock.odb: $(ECO_DIR)/a_clock.tcl $(ECO_INPUTS)
-	ECO_STEP=route ECO_FROM=5_route ECO_TO=5_2_eco_clock ECO_EDITS=$< $(ECO_RUN) 2>&1 | tee $(LOGS)/5_2_eco_clock.log
+	FLOW_THREADS=$(ROUTE_THREADS) ECO_STEP=route ECO_FROM=5_route ECO_TO=5_2_eco_clock ECO_EDITS=$< $(ECO_RUN) 2>&1 | tee $(LOGS)/5_2_eco_clock.log
 $(ECO_DIR)/b_port.tcl: $(BUILD)/5_2_eco_clock.spef flow/clock_moves.tcl $(ECO_INPUTS)
 	ECO_STEP=port ECO_FROM=5_2_eco_clock VIEW_CORNER=ss ECO_OUT=$@ $(ECO_RUN) 2>&1 | tee $(LOGS)/b_port.log
 $(ECO_DIR)/b_setup.tcl: $(ECO_DIR)/b_port.tcl $(ECO_INPUTS)
@@ -98,6 +107,14 @@ $(ECO_DIR)/c_clock.tcl: $(BUILD)/5_3_eco.spef $(ECO_INPUTS)
 	ECO_STEP=clock ECO_ROUND=c ECO_FROM=5_3_eco VIEW_CORNER=tt ECO_OUT=$@ $(ECO_RUN) 2>&1 | tee $(LOGS)/c_clock.log
 $(ECO_DIR)/c_electrical.tcl: $(ECO_DIR)/c_clock.tcl $(ECO_INPUTS)
 	ECO_STEP=electrical ECO_ROUND=c ECO_FROM=5_3_eco VIEW_CORNER=ss ECO_EDITS=$< ECO_OUT=$@ $(ECO_RUN) 2>&1 | tee $(LOGS)/c_electrical.log
+$(ECO_DIR)/d_electrical.tcl: $(BUILD)/5_4_eco.spef $(ECO_INPUTS)
+	ECO_STEP=electrical ECO_ROUND=d ECO_SLEW_FRACTION=0.9 ECO_LOAD_SHARE="0.5 0.5" ECO_FROM=5_4_eco VIEW_CORNER=ss ECO_OUT=$@ $(ECO_RUN) 2>&1 | tee $(LOGS)/d_electrical.log
+# after round D's route, pins at 211 and 287 ps before it read 376 and 333 ps
+$(ECO_DIR)/e_electrical.tcl: $(BUILD)/5_5_eco.spef $(ECO_INPUTS)
+	ECO_STEP=electrical ECO_ROUND=e ECO_SLEW_FRACTION=0.8 ECO_FROM=5_5_eco VIEW_CORNER=ss ECO_OUT=$@ $(ECO_RUN) 2>&1 | tee $(LOGS)/e_electrical.log
+# after round E's route, pins at 290 ps and less before it read up to 511 ps
+$(ECO_DIR)/f_electrical.tcl: $(BUILD)/5_6_eco.spef $(ECO_INPUTS)
+	ECO_STEP=electrical ECO_ROUND=f ECO_SLEW_FRACTION=0.9 ECO_FROM=5_6_eco VIEW_CORNER=ss ECO_OUT=$@ $(ECO_RUN) 2>&1 | tee $(LOGS)/f_electrical.log
 
 # a hold round: $(1) its letter, $(2) the database it starts from, $(3) its
 # edit scripts, $(4) its hold margin in ps. FF and TT sessions of each mode give the steps that each
@@ -117,16 +134,38 @@ $(eval $(call eco_hold_round,b,5_2_eco_clock,$(ECO_B_EDITS),8))
 # round C's margin is wider: after round B's new route, 52 endpoints at FF
 # missed by up to 14.3 ps where the analysis had left 8 ps
 $(eval $(call eco_hold_round,c,5_3_eco,$(ECO_C_EDITS),12))
+# round D adds no clock edit, since the sinks of clock nets split in the same
+# round have no wires in its sessions: after round C, 11 endpoints at FF
+# missed by up to 10.6 ps on such sinks where the analysis had left 12 ps
+$(eval $(call eco_hold_round,d,5_4_eco,$(ECO_D_EDITS),12))
+$(eval $(call eco_hold_round,e,5_5_eco,$(ECO_E_EDITS),12))
+$(eval $(call eco_hold_round,f,5_6_eco,$(ECO_F_EDITS),12))
+# round G only adds hold delay cells: round F's load buffers shortened the
+# nets that they split, so one endpoint at FF lost 7.4 ps past what its
+# sessions had seen
+$(eval $(call eco_hold_round,g,5_7_eco,,12))
 
 $(BUILD)/5_3_eco.odb: $(ECO_DIR)/b_hold_func_ss.tsv $(ECO_B_EDITS) $(ECO_INPUTS)
-	ECO_STEP=route ECO_FROM=5_2_eco_clock ECO_TO=5_3_eco ECO_EDITS="$(ECO_B_EDITS)" ECO_DELAYS=$< \
+	FLOW_THREADS=$(ROUTE_THREADS) ECO_STEP=route ECO_FROM=5_2_eco_clock ECO_TO=5_3_eco ECO_EDITS="$(ECO_B_EDITS)" ECO_DELAYS=$< \
 	    $(ECO_RUN) 2>&1 | tee $(LOGS)/5_3_eco.log
 $(BUILD)/5_4_eco.odb: $(ECO_DIR)/c_hold_func_ss.tsv $(ECO_C_EDITS) $(ECO_INPUTS)
-	ECO_STEP=route ECO_ROUND=c ECO_FROM=5_3_eco ECO_TO=5_4_eco ECO_EDITS="$(ECO_C_EDITS)" ECO_DELAYS=$< \
+	FLOW_THREADS=$(ROUTE_THREADS) ECO_STEP=route ECO_ROUND=c ECO_FROM=5_3_eco ECO_TO=5_4_eco ECO_EDITS="$(ECO_C_EDITS)" ECO_DELAYS=$< \
 	    $(ECO_RUN) 2>&1 | tee $(LOGS)/5_4_eco.log
+$(BUILD)/5_5_eco.odb: $(ECO_DIR)/d_hold_func_ss.tsv $(ECO_D_EDITS) $(ECO_INPUTS)
+	FLOW_THREADS=$(ROUTE_THREADS) ECO_STEP=route ECO_ROUND=d ECO_FROM=5_4_eco ECO_TO=5_5_eco ECO_EDITS="$(ECO_D_EDITS)" ECO_DELAYS=$< \
+	    $(ECO_RUN) 2>&1 | tee $(LOGS)/5_5_eco.log
+$(BUILD)/5_6_eco.odb: $(ECO_DIR)/e_hold_func_ss.tsv $(ECO_E_EDITS) $(ECO_INPUTS)
+	FLOW_THREADS=$(ROUTE_THREADS) ECO_STEP=route ECO_ROUND=e ECO_FROM=5_5_eco ECO_TO=5_6_eco ECO_EDITS="$(ECO_E_EDITS)" ECO_DELAYS=$< \
+	    $(ECO_RUN) 2>&1 | tee $(LOGS)/5_6_eco.log
+$(BUILD)/5_7_eco.odb: $(ECO_DIR)/f_hold_func_ss.tsv $(ECO_F_EDITS) $(ECO_INPUTS)
+	FLOW_THREADS=$(ROUTE_THREADS) ECO_STEP=route ECO_ROUND=f ECO_ROUTE_SCOPE=touched ECO_FROM=5_6_eco ECO_TO=5_7_eco ECO_EDITS="$(ECO_F_EDITS)" ECO_DELAYS=$< \
+	    $(ECO_RUN) 2>&1 | tee $(LOGS)/5_7_eco.log
+$(BUILD)/5_8_eco.odb: $(ECO_DIR)/g_hold_func_ss.tsv $(ECO_INPUTS)
+	FLOW_THREADS=$(ROUTE_THREADS) ECO_STEP=route ECO_ROUND=g ECO_ROUTE_SCOPE=touched ECO_FROM=5_7_eco ECO_TO=5_8_eco ECO_DELAYS=$< \
+	    $(ECO_RUN) 2>&1 | tee $(LOGS)/5_8_eco.log
 
 finish: $(BUILD)/6_final.odb
-$(BUILD)/6_final.odb: $(BUILD)/5_4_eco.odb flow/finish.tcl flow/report.tcl $(FUNC_SDC)
+$(BUILD)/6_final.odb: $(BUILD)/5_8_eco.odb flow/finish.tcl flow/report.tcl $(FUNC_SDC)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
 	$(PYTHON_EXE) flow/stream.py $(BUILD)/6_final.def $(BUILD)/6_final.gds 2>&1 | tee $(LOGS)/6_stream.log
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/reports/6_final_boxes.tsv $(BUILD)/6_final.png

@@ -117,15 +117,29 @@ proc eco_split {driver_name groups} {
     }
 }
 
-# a buffer beside a driver that has no larger size takes over its loads
-proc eco_buffer {driver_pin master} {
-    set iterm [eco_iterm $driver_pin]
-    set net [$iterm getNet]
-    lassign [eco_iterm_xy $iterm] x y
-    set added [insert_buffer -buffer_cell $master -net [get_nets -of_objects [get_pins $driver_pin]] \
-        -location [list [eco_um $x] [eco_um $y]] -buffer_name eco_load -net_name eco_load_net]
-    dict set ::eco_changed [get_full_name $added] 1
-    dict set ::eco_changed [[$iterm getInst] getName] 1
+# a buffer named by the edit script takes over some loads of a net: the
+# instance and its net are made in the database, so that a later session
+# replays the same names (the resizer's own insertion numbers its buffers
+# by session, and a replay then missed them)
+proc eco_load_buffer {name master x y load_pins} {
+    set block [ord::get_db_block]
+    set cell [[ord::get_db] findMaster $master]
+    if {$cell eq "NULL"} { error "no master $master" }
+    set net [[eco_iterm [lindex $load_pins 0]] getNet]
+    set inst [odb::dbInst_create $block $cell $name]
+    set new_net [odb::dbNet_create $block ${name}_net]
+    if {$inst eq "NULL" || $new_net eq "NULL"} { error "load buffer $name exists already" }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $new_net
+    foreach pin $load_pins {
+        set iterm [eco_iterm $pin]
+        if {[$iterm getNet] ne $net} { error "load pin $pin of $name is not on [$net getName]" }
+        $iterm disconnect
+        $iterm connect $new_net
+    }
+    $inst setLocation [eco_dbu $x] [eco_dbu $y]
+    $inst setPlacementStatus PLACED
+    dict set ::eco_changed $name 1
 }
 
 proc eco_swap {inst_name master} {
@@ -347,6 +361,11 @@ switch $eco_step {
         set block [ord::get_db_block]
         set sized [dict create]
         set buffered {}
+        # the slew limit is tightened by ECO_SLEW_FRACTION, since each new
+        # route moves some nets over it: after round B's route 37 pins were
+        # over at SS, and after round C's 15 others
+        set fraction [eco_env ECO_SLEW_FRACTION 1.0]
+        if {$fraction < 1.0} { set_max_transition [expr {$fraction * 320.0}] [current_design] }
         proc eco_violators {} {
             tee -variable report -quiet {report_check_types -max_slew -max_capacitance -violators}
             set found {}
@@ -377,47 +396,91 @@ switch $eco_step {
             }
             return [lmap f [lsort -real -index 0 $found] {lindex $f 1}]
         }
-        # one size step a pass for each driver, then the limits are read again
+        # a net whose loads lie far from its driver gets a buffer on the way
+        # to its far loads, which takes them over; the other drivers are sized
+        # up one step a pass, and those without a larger size get a buffer
+        # beside them. clock nets, nets driven by tie cells (constants) and
+        # macro pins are left: the one TIEHI on the 256 write mask pins of the register
+        # file macros read 1,630 ps at SS, which no size or buffer changes.
+        # a buffered net is not read again, since its new nets have no
+        # parasitics in this session.
+        set eco_far_um 20.0
+        set done [dict create]
+        set count 0
         for {set pass 1} {$pass <= 4} {incr pass} {
-            set violators [eco_violators]
-            puts "electrical ECO pass $pass: [llength $violators] pins over their limit at $corner"
-            if {![llength $violators]} break
-            set stepped [dict create]
-            foreach entry $violators {
+            set nets [dict create]
+            set skipped 0
+            foreach entry [eco_violators] {
                 lassign $entry pin limit
                 set iterm [eco_iterm $pin]
-                set driver [expr {[$iterm isOutputSignal] ? $iterm : [[$iterm getNet] getFirstOutput]}]
+                set net [$iterm getNet]
+                if {$net eq "NULL"} { puts "electrical ECO: $pin has no net, left"; continue }
+                set driver [$net getFirstOutput]
                 if {$driver eq "NULL"} { puts "electrical ECO: $pin has no driver, left"; continue }
-                set inst [$driver getInst]
-                set name [$inst getName]
-                if {[dict exists $stepped $name] || ([dict exists $sized $name] && [dict get $sized $name] eq "top")} continue
-                set master [[$inst getMaster] getName]
-                set choices [eco_larger $master]
-                if {![llength $choices]} {
-                    set driver_pin [eco_iterm_name $driver]
-                    eco_buffer $driver_pin $eco_load_buffer
-                    puts "electrical ECO: $pin over $limit, driver $name ($master) has no larger size, $eco_load_buffer added"
-                    lappend buffered [list eco_buffer $driver_pin $eco_load_buffer]
-                    dict set sized $name top
-                    dict set stepped $name 1
+                set master [[$driver getInst] getMaster]
+                if {[$master isBlock] || [[$iterm getInst] getMaster] eq "NULL" || [[[$iterm getInst] getMaster] isBlock] ||
+                    [string match TIE* [$master getName]]} {
+                    incr skipped
                     continue
                 }
-                replace_cell $name [lindex $choices 0]
-                puts "electrical ECO: $pin over $limit, driver $name $master to [lindex $choices 0]"
-                dict set sized $name [lindex $choices 0]
-                dict set stepped $name 1
+                if {[dict exists $done [$net getName]] || [$net getSigType] eq "CLOCK"} { incr skipped; continue }
+                dict lappend nets [$net getName] $pin
             }
-            if {![dict size $stepped]} break
+            puts "electrical ECO pass $pass: [dict size $nets] nets over their limit at $corner, $skipped pins on tie, macro or mended nets left"
+            if {![dict size $nets]} break
+            foreach name [lsort [dict keys $nets]] {
+                set net [$block findNet $name]
+                set driver [$net getFirstOutput]
+                set inst [$driver getInst]
+                set master [[$inst getMaster] getName]
+                lassign [eco_iterm_xy $driver] dx dy
+                set loads {}
+                set reach 0.0
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    lassign [eco_iterm_xy $iterm] x y
+                    set d [eco_um [expr {abs($x - $dx) + abs($y - $dy)}]]
+                    lappend loads [list $d $x $y [eco_iterm_name $iterm]]
+                    set reach [expr {max($reach, $d)}]
+                }
+                set choices [eco_larger $master]
+                if {$reach > $eco_far_um || ![llength $choices]} {
+                    if {$reach > $eco_far_um} {
+                        set far [lmap l $loads {expr {[lindex $l 0] >= 0.5 * $reach ? $l : [continue]}}]
+                        # a weak driver gets the buffer near it: halfway, the
+                        # HB4 delay cells of round D still gave 336 ps at SS
+                        lassign [eco_env ECO_LOAD_SHARE {0.15 0.4}] weak strong
+                        set share [expr {[regexp {^HB|x(1|p[0-9]+)f?_ASAP7} $master] ? $weak : $strong}]
+                    } else {
+                        set far $loads
+                        set share 0.0
+                    }
+                    set cx [expr {[tcl::mathop::+ {*}[lmap l $far {lindex $l 1}]] / double([llength $far])}]
+                    set cy [expr {[tcl::mathop::+ {*}[lmap l $far {lindex $l 2}]] / double([llength $far])}]
+                    set x [format %.3f [eco_um [expr {$dx + $share * ($cx - $dx)}]]]
+                    set y [format %.3f [eco_um [expr {$dy + $share * ($cy - $dy)}]]]
+                    set buffer eco_${::eco_round}_load[incr count]
+                    set pins [lmap l $far {lindex $l 3}]
+                    eco_load_buffer $buffer $eco_load_buffer $x $y $pins
+                    puts [format "electrical ECO: %s (%s, %s), loads within %.1f um: %s at %s %s takes %d of %d loads" \
+                              $name [lindex [dict get $nets $name] 0] $master $reach $buffer $x $y [llength $pins] [llength $loads]]
+                    lappend buffered [list eco_load_buffer $buffer $eco_load_buffer $x $y $pins]
+                    dict set done $name 1
+                    dict set done ${buffer}_net 1
+                    continue
+                }
+                replace_cell [$inst getName] [lindex $choices 0]
+                puts "electrical ECO: $name ([lindex [dict get $nets $name] 0]), driver [$inst getName] $master to [lindex $choices 0]"
+                dict set sized [$inst getName] [lindex $choices 0]
+            }
         }
         set left [eco_violators]
-        puts "electrical ECO: [llength $left] pins over their limit left at $corner"
+        puts "electrical ECO: [llength $left] pins over their limit left at $corner (tie, macro and buffered nets among them)"
         foreach entry $left { puts "  left: [join $entry { limit }]" }
-        dict for {name master} $sized {
-            if {$master ne "top"} { puts $out [list eco_swap $name $master] }
-        }
+        dict for {name master} $sized { puts $out [list eco_swap $name $master] }
         foreach line $buffered { puts $out $line }
         close $out
-        puts "electrical ECO at $corner: [llength [lmap {k v} $sized {expr {$v eq "top" ? [continue] : $k}}]] drivers sized up"
+        puts "electrical ECO at $corner: [dict size $sized] drivers sized up, [llength $buffered] load buffers"
     }
 
     setup {
@@ -628,7 +691,23 @@ switch $eco_step {
             }
             return $count
         }
-        puts "ECO: wires of [eco_unroute_all $block $touched 1] nets removed, untouched clock nets kept"
+        # with ECO_ROUTE_SCOPE=touched only the nets of changed cells lose
+        # their wires, so that the other nets keep their parasitics: each
+        # full route moved some nets from under 290 ps to over the 320 ps
+        # slew limit at SS
+        if {[eco_env ECO_ROUTE_SCOPE all] eq "touched"} {
+            set count 0
+            foreach name [dict keys $touched] {
+                set wire [[$block findNet $name] getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                    incr count
+                }
+            }
+            puts "ECO: wires of $count touched nets removed, the other nets kept"
+        } else {
+            puts "ECO: wires of [eco_unroute_all $block $touched 1] nets removed, untouched clock nets kept"
+        }
         routing_layers
         global_route -congestion_iterations 30 -congestion_report_file $build/reports/$::env(ECO_TO)_congestion.rpt -verbose
         repair_antennas -iterations 5 -ratio_margin 20

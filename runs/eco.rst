@@ -2,7 +2,7 @@ ECO on the routed database
 ==========================
 
 ``flow/eco.tcl`` is the flow's ECO stage between routing (``5_route``) and
-finishing (``6_final``), run by ``make eco`` in three rounds. Each analysis
+finishing (``6_final``), run by ``make eco`` in seven rounds. Each analysis
 step is an OpenROAD session of one mode and one corner on the extracted
 parasitics of the round's starting database (the platform's RC rules with
 its via resistances, the extraction that sign-off also makes: the clock pin
@@ -40,6 +40,21 @@ Rounds on the present RTL
        after one AOI21x1 that has no larger size; delay cells at 756 pins (333
        D, 213 SI, 204 SE, 6 memory inputs), 383 of them one HB1 cell, the
        largest HB4 + HB4 + HB2
+   * - D, from ``5_4_eco``
+     - electrical (SS, 90% of the slew limit), hold as in C
+     - 15 nets, every one with loads over 20 um from its driver, each given
+       a BUFx4f halfway to its far loads; delay cells at 87 pins
+   * - E, from ``5_5_eco``
+     - electrical (SS, 80%), hold as in C
+     - 60 load buffers, the weak drivers' ones at 15% of the way; delay
+       cells at 51 pins
+   * - F, from ``5_6_eco``
+     - electrical (SS, 90%), hold as in C; only the changed cells' nets
+       routed again
+     - 15 load buffers; delay cells at 36 pins
+   * - G, from ``5_7_eco``
+     - hold as in C; only the changed cells' nets routed again
+     - delay cells at 1 pin
 
 Findings on the way
 -------------------
@@ -155,18 +170,74 @@ clk_d4), insertion at SS clk_core 362.7 ps (mean 307.9), clk_d2 348.5,
 clk_d4 502.3 (mean 390.4), clk_fab 95.5, and skew within clk_core 129.6 ps
 and clk_d4 135.5 ps after credit at SS. ``make views`` was not run.
 
-Next: a round D without clock edits (drivers over 90% of the slew limit
-sized up, hold delay cells at 12 ps margin) on this database, with the
-cost of one more route (24 minutes) and sign-off (17 minutes). A first try
-of it, not landed, showed two faults to mend first:
+Rounds D to G
+-------------
 
-* At 90% of the limit the electrical step found 303 pins at SS, among them
-  the memories' write-mask pins on a tie cell's net, and put buffers after
-  tie cells, an HB4 hold cell and a BUFx24. The read-back stayed at 261
-  pins, because the nets it had changed still carried their old parasitics
-  in the session. The step should leave tie nets and macro pins out and
-  stop where its own changes make the reading stale.
-* It then sized up a buffer that it had added itself, by the name that the
-  session had given it (eco_load5644). A later session replaying the edit
-  script gives the buffer another name, and stopped with STA-0125. Added
-  cells need names of the flow's own, as the clock clones have.
+The electrical step now leaves out clock nets, nets driven by tie cells and
+macro pins (the one TIEHI on the 256 write-mask pins of the register file
+macros reads 1,630 ps at SS, a constant that sign-off does not count), and
+gives every buffer it adds a name of its own (``eco_<round>_load<n>``), made
+in the database so that later sessions replay the same names. A net whose
+loads lie more than 20 um from its driver gets a buffer on the way to its
+far loads instead of a larger driver.
+
+Each full route still moved other nets over the limit. A probe comparing
+the slew reports at SS before and after round D's route found the ratio of
+after to before at 1.24 at the 99th percentile of pins over 200 ps, and
+1.78 at worst (``_156773_/A2`` from 211 to 376 ps). Round E's wider margin
+left 10 pins over at SS, worst ``eco_d_load14/A`` at 511 ps. From round F
+on, the route step removes only the wires of the changed cells' nets and
+the detailed router routes those alone (``ECO_ROUTE_SCOPE=touched``). A
+trial on ``5_6_eco`` with round F's edits reached 0 violations in 23
+minutes at 3 threads with no DRT-1231; in the make run the route took 8
+minutes at 14 threads.
+
+Sign-off (``signoff run signoff/sic.toml --record``) after each round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Setup, func SS
+     - Hold, worst
+     - Electrical
+     - Verdict
+   * - D
+     - +4.0 ps
+     - +7.2 ps (FF)
+     - 16 pins over at SS, worst 376 ps
+     - FAIL, electrical open
+   * - E
+     - +7.1 ps
+     - +1.8 ps (FF)
+     - 10 pins over at SS (worst 511 ps), 1 at TT (325 ps)
+     - FAIL, electrical open
+   * - F
+     - +7.1 ps
+     - -7.4 ps (FF, 1 endpoint)
+     - every limit met
+     - FAIL, slack open
+
+After round F the one miss was ``cfg_error_blend`` to
+``u_regs.answer_error/D`` in both modes at FF. Round F's load buffers
+shortened the nets that they split, which the sessions still saw with
+their old wires, so some paths became faster than the sessions had
+counted. Round G's sessions on the extracted ``5_7_eco`` put one delay
+cell at that pin (12.0 ps left at FF) and routed its net alone. The
+sign-off run on round G had not ended when this record was written.
+
+The project's own checks on round D's database: ``make scan-sim`` SCAN
+PASS, ``make check-floorplan`` PASS, ``make phase-sim`` and ``make
+xprop-sim`` PASS; ``make clock-report`` FAIL on its limits, with crossing
+skew after credit at SS clk_d2 to clk_core -75.4 ps, clk_core to clk_d2
+72.4, clk_core to clk_d4 158.3, clk_d4 to clk_core -123.3 (FF 94.8 and
+-80.1 for the clk_d4 pairs), insertion at SS clk_core 364.5 ps (mean
+305.6), clk_d2 345.9, clk_d4 510.6 (mean 391.8), clk_fab 95.8, and skew
+within clk_core 128.9 ps and clk_d4 135.2 ps. ``make scan-sim`` also
+passed on round F's database. ``make views`` was not run.
+
+Round C's electrical edits were made by the step's earlier form, which
+only sized drivers up; a rebuild from scratch runs the present form in
+every round and does not repeat round C exactly. Round D's buffer places
+are kept with ``ECO_LOAD_SHARE``, and each route runs at the thread count
+that made it (12 for ``5_route``, 14 for the ECO routes).

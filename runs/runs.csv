@@ -23,3 +23,6 @@ run,netlist,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 22,present RTL with scan chains,sign-off (divider taps and crossing evening),1.0,,-67.1,0,0,16177,routed_signoff.rst clock_taps.rst
 23,present RTL with scan chains,sign-off after ECO rounds A and B,6.5,,-66.3,0,0,16190,eco.rst
 24,present RTL with scan chains,sign-off after ECO round C,8.1,,-10.6,0,0,16256,eco.rst
+25,present RTL with scan chains,sign-off after ECO round D,4.0,,7.2,0,0,16264,eco.rst
+26,present RTL with scan chains,sign-off after ECO round E,7.1,,1.8,0,0,16273,eco.rst
+27,present RTL with scan chains,sign-off after ECO round F,7.1,,-7.4,0,0,16278,eco.rst

@@ -12,17 +12,16 @@ engine. It is one flat block, `sic`, in ASAP7 with six SRAM macros.
 ![layout](runs/routed.png)
 
 **Status: not signed off.** The present RTL, with eight scan chains, the
-clock tree stage's divider taps and crossing evening, hold repair in every
-mode and corner and three rounds of ECO on the routed database
-(runs/eco.rst), routes clean and passes every sign-off check but two: slack,
-with hold misses of up to 10.6 ps at FF and 1.8 ps at TT on 11 endpoints
-(setup and SS hold pass in both modes), and electrical, with 15 pins over
-the slew limit at SS and one net over the capacitance limit, moved there by
-the ECO's last route. Clock pin slew and port register skew now pass.
-Gate-level simulation, equivalence with the synthesized netlist and with
-the RTL, power, IR drop, DRC and LVS pass. Crossing skew meets the 80 ps
-limit for the clk_d2 pairs but not for the clk_d4 pairs, and the
-hand-placed trunk and H-tree are not built.
+clock tree stage's divider taps, hold repair in every mode and corner and
+seven rounds of ECO on the routed database (runs/eco.rst), routes clean.
+After round F it passes every sign-off check but slack, where one hold
+endpoint misses by 7.4 ps at FF in both modes. Setup passes everywhere and
+the slew and capacitance limits are met. Round G adds one delay cell at
+that endpoint, and its sign-off had not ended at this commit. Gate-level
+simulation, equivalence with the synthesized netlist and with the RTL,
+power, IR drop, DRC, LVS, clock pin slew and port register skew pass.
+Crossing skew meets the 80 ps limit for the clk_d2 pairs but not for the
+clk_d4 pairs, and the hand-placed trunk and H-tree are not built.
 
 **RTL freeze.** The RTL is frozen at this commit. Scan, the clock trees,
 routing and sign-off called for no RTL change, and coverage stays in CI
@@ -39,16 +38,16 @@ a report, a review or a failing test.
 | Receive latency, fixed | at most 6 clk_d4 cycles | 2 in every run | bench, all runs |
 | Transmit latency | at most 10 clk_d4 cycles | 9 worst (8 in `workload`) | bench, all runs |
 | Update time at 12 taps | at most 200 clk_d4 cycles | 144 (64 cycles at 8 taps, scaled by 144/64) | bench `workload` |
-| Setup, routed, every mode and corner | no negative slack | +8.1 ps func SS, +174.9 TT, +239.4 FF; shift +1324.8 ps SS | runs/eco.rst |
-| Hold, routed, every mode and corner | no negative slack | func +15.7 ps SS, -1.8 TT (1 endpoint), -10.6 FF (11); shift the same | runs/eco.rst |
-| Crossing skew per clock pair, after credit | 80 ps | SS: -74.7 (clk_d2 to clk_core), 71.2 (clk_core to clk_d2), 156.4 (clk_core to clk_d4), -120.2 ps (clk_d4 to clk_core); FF 91.0 ps for clk_core to clk_d4 | `make clock-report` on the final database with its SPEF, runs/eco.rst |
+| Setup, routed, every mode and corner | no negative slack | +7.1 ps func SS after ECO round F; every other mode and corner more | runs/eco.rst |
+| Hold, routed, every mode and corner | no negative slack | -7.4 ps at FF on 1 endpoint after round F, both modes (+7.2 ps worst after round D) | runs/eco.rst |
+| Crossing skew per clock pair, after credit | 80 ps | SS: -74.7 (clk_d2 to clk_core), 71.2 (clk_core to clk_d2), 156.4 (clk_core to clk_d4), -120.2 ps (clk_d4 to clk_core); FF 91.0 ps for clk_core to clk_d4 | `make clock-report` after ECO round C (round D within 4 ps, runs/eco.rst) |
 | Insertion delay at SS, maximum (mean) | 350 ps (clk_core, clk_fab), 420 ps (divided), as targets | clk_core 362.7 (307.9), clk_d2 348.5, clk_d4 502.3 (390.4), clk_fab 95.5 ps; not padded | `make clock-report`, runs/eco.rst |
 | Skew within a domain, after credit | 80 ps | clk_core 129.6 ps, clk_d4 135.5 ps at SS | `make clock-report`, runs/eco.rst |
 | Static IR drop | 2% per rail | 1.81% worst rail | runs/eco.rst |
 | Power, workload at TT | none given | 32.78 mW, 19.93 mW of it in the macros | runs/eco.rst |
 | SLVT share | at most 35% of cells | 18.1% (placed) | runs/full_flow.rst |
 | Outline and utilization | 1.6:1, 54% | 233.66 x 146.07 um core (die 237.98 x 150.39 um), 54% at the floorplan, 59.8% routed | runs/eco.rst |
-| Instances | about 50,000 (estimate) | 101,235 logic cells and 6 macros; 122,180 instances after the ECO | runs/eco.rst |
+| Instances | about 50,000 (estimate) | 101,235 logic cells and 6 macros; 122,180 instances after ECO round C | runs/eco.rst |
 | DRC, LVS, routing | clean | 0 violations, 0 opens, 0 shorts; the kit has no antenna rules | runs/eco.rst |
 
 The instance count is about twice the plan's estimate at every tap count.
@@ -66,7 +65,7 @@ machine's `signoff` command; only its `SIGNOFF PASS` verdict is signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the model's tests, synthesis to global placement, the early constraint checks and the floorplan check |
-| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `hold`, `route`, `eco`, `finish` | one flow stage each, each saving a database under `build/sic/`; `hold` is four sessions, func and shift mode at SS and FF; `eco` is three rounds of ECO on the routed database, each of sessions of one mode and corner on extracted parasitics and a new route (runs/eco.rst) |
+| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `hold`, `route`, `eco`, `finish` | one flow stage each, each saving a database under `build/sic/`; `hold` is four sessions, func and shift mode at SS and FF; `eco` is seven rounds of ECO on the routed database, each of sessions of one mode and corner on extracted parasitics and a new route (runs/eco.rst) |
 | `make signoff` | every stage to GDS, then `signoff run signoff/sic.toml` and the project's own checks |
 | `make bench` | the testbench through sign-off's bench check |
 | `make phase-sim`, `make xprop-sim` | the divided-clock phase simulation and the four-state reset simulation |
@@ -117,15 +116,16 @@ path end.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure: hold at FF and TT
-on 11 endpoints and the slew and capacitance limits on 16 pins after the
-ECO's last route, crossing skew on the clk_d4 pairs, insertion delay, skew
-within the clk_core and clk_d4 domains, and the hand-placed trunk and
-H-tree. The next step is a fourth ECO round without clock edits. Known
-weaknesses of the flow (runs/eco.rst): the hold stages before routing read
-the SDC before their parasitics and leave the registers behind clock gates
-untimed in shift mode, which the ECO's sessions make up for; the ECO routes
-all signal nets again in each round, which moves some nets over the limits;
-and one route step ended with an unexplained Tcl error after its database
-was written. The block is one flat level, so flat timing across levels and
+Every miss stands in `signoff/pending` with its figure: hold at FF on one
+endpoint after the ECO's round F, crossing skew on the clk_d4 pairs,
+insertion delay, skew within the clk_core and clk_d4 domains, and the
+hand-placed trunk and H-tree. Known weaknesses of the flow (runs/eco.rst):
+the hold stages before routing read the SDC before their parasitics and
+leave the registers behind clock gates untimed in shift mode, which the
+ECO's sessions make up for; ECO rounds A to E route every signal net
+again, which moved some nets over the slew limit each time, and from round
+F on only the changed cells' nets are routed; round C's edits came from an
+earlier form of the electrical step, so a rebuild does not repeat it
+exactly; one route step ended with an unexplained Tcl error after its
+database was written. The block is one flat level, so flat timing across levels and
 the sharing of the IR-drop limit between levels do not arise inside it.
