@@ -217,14 +217,22 @@ Sign-off (``signoff run signoff/sic.toml --record``) after each round:
      - -7.4 ps (FF, 1 endpoint)
      - every limit met
      - FAIL, slack open
+   * - G
+     - +7.1 ps
+     - +12.0 ps (FF)
+     - every limit met
+     - FAIL only on the pending rows of slack and electrical, which had
+       nothing left under them and are removed with this record
 
 After round F the one miss was ``cfg_error_blend`` to
 ``u_regs.answer_error/D`` in both modes at FF. Round F's load buffers
 shortened the nets that they split, which the sessions still saw with
 their old wires, so some paths became faster than the sessions had
 counted. Round G's sessions on the extracted ``5_7_eco`` put one delay
-cell at that pin (12.0 ps left at FF) and routed its net alone. The
-sign-off run on round G had not ended when this record was written.
+cell at that pin (12.0 ps left at FF) and routed its net alone. Round G's
+sign-off met every timing and electrical check: 26 checks passed, and the
+two failures were the pending rows with nothing under them. A sign-off run
+without those rows was not made before this record.
 
 The project's own checks on round D's database: ``make scan-sim`` SCAN
 PASS, ``make check-floorplan`` PASS, ``make phase-sim`` and ``make

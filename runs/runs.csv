@@ -26,3 +26,4 @@ run,netlist,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 25,present RTL with scan chains,sign-off after ECO round D,4.0,,7.2,0,0,16264,eco.rst
 26,present RTL with scan chains,sign-off after ECO round E,7.1,,1.8,0,0,16273,eco.rst
 27,present RTL with scan chains,sign-off after ECO round F,7.1,,-7.4,0,0,16278,eco.rst
+28,present RTL with scan chains,sign-off after ECO round G,7.1,,12.0,0,0,16279,eco.rst

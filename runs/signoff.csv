@@ -9,7 +9,7 @@ sic,core_area_um2,34130.4
 sic,die_area_um2,35789.5
 sic,excepted_endpoints,178
 sic,exceptions,11
-sic,hold_slack_ns,-0.007449
+sic,hold_slack_ns,0.012001
 sic,max_delays_ns,5.605
 sic,period_ns,0.94118
 sic,power_mw,32.7907
@@ -18,4 +18,4 @@ sic,setup_slack_ns,0.007141
 sic,synth_cells,110487
 sic,timed_endpoints,55228
 sic,update_cycles_at_12_taps,144
-sic,wire_length_um,886782
+sic,wire_length_um,886783

@@ -14,10 +14,10 @@ engine. It is one flat block, `sic`, in ASAP7 with six SRAM macros.
 **Status: not signed off.** The present RTL, with eight scan chains, the
 clock tree stage's divider taps, hold repair in every mode and corner and
 seven rounds of ECO on the routed database (runs/eco.rst), routes clean.
-After round F it passes every sign-off check but slack, where one hold
-endpoint misses by 7.4 ps at FF in both modes. Setup passes everywhere and
-the slew and capacitance limits are met. Round G adds one delay cell at
-that endpoint, and its sign-off had not ended at this commit. Gate-level
+After round G every timing and electrical check passes (setup +7.1 ps func
+SS, hold +12.0 ps at FF); that sign-off run failed only on two pending rows
+that had nothing left under them, removed since, and a run without them
+has not been made yet. Gate-level
 simulation, equivalence with the synthesized netlist and with the RTL,
 power, IR drop, DRC, LVS, clock pin slew and port register skew pass.
 Crossing skew meets the 80 ps limit for the clk_d2 pairs but not for the
@@ -38,8 +38,8 @@ a report, a review or a failing test.
 | Receive latency, fixed | at most 6 clk_d4 cycles | 2 in every run | bench, all runs |
 | Transmit latency | at most 10 clk_d4 cycles | 9 worst (8 in `workload`) | bench, all runs |
 | Update time at 12 taps | at most 200 clk_d4 cycles | 144 (64 cycles at 8 taps, scaled by 144/64) | bench `workload` |
-| Setup, routed, every mode and corner | no negative slack | +7.1 ps func SS after ECO round F; every other mode and corner more | runs/eco.rst |
-| Hold, routed, every mode and corner | no negative slack | -7.4 ps at FF on 1 endpoint after round F, both modes (+7.2 ps worst after round D) | runs/eco.rst |
+| Setup, routed, every mode and corner | no negative slack | +7.1 ps func SS after ECO round G; every other mode and corner more | runs/eco.rst |
+| Hold, routed, every mode and corner | no negative slack | +12.0 ps worst (FF) after ECO round G | runs/eco.rst |
 | Crossing skew per clock pair, after credit | 80 ps | SS: -74.7 (clk_d2 to clk_core), 71.2 (clk_core to clk_d2), 156.4 (clk_core to clk_d4), -120.2 ps (clk_d4 to clk_core); FF 91.0 ps for clk_core to clk_d4 | `make clock-report` after ECO round C (round D within 4 ps, runs/eco.rst) |
 | Insertion delay at SS, maximum (mean) | 350 ps (clk_core, clk_fab), 420 ps (divided), as targets | clk_core 362.7 (307.9), clk_d2 348.5, clk_d4 502.3 (390.4), clk_fab 95.5 ps; not padded | `make clock-report`, runs/eco.rst |
 | Skew within a domain, after credit | 80 ps | clk_core 129.6 ps, clk_d4 135.5 ps at SS | `make clock-report`, runs/eco.rst |
@@ -116,8 +116,7 @@ path end.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure: hold at FF on one
-endpoint after the ECO's round F, crossing skew on the clk_d4 pairs,
+Every miss stands in `signoff/pending` with its figure: crossing skew on the clk_d4 pairs,
 insertion delay, skew within the clk_core and clk_d4 domains, and the
 hand-placed trunk and H-tree. Known weaknesses of the flow (runs/eco.rst):
 the hold stages before routing read the SDC before their parasitics and
