@@ -222,7 +222,8 @@ Sign-off (``signoff run signoff/sic.toml --record``) after each round:
      - +12.0 ps (FF)
      - every limit met
      - FAIL only on the pending rows of slack and electrical, which had
-       nothing left under them and are removed with this record
+       nothing left under them and were removed; run again without them:
+       PASS
 
 After round F the one miss was ``cfg_error_blend`` to
 ``u_regs.answer_error/D`` in both modes at FF. Round F's load buffers
@@ -231,8 +232,38 @@ their old wires, so some paths became faster than the sessions had
 counted. Round G's sessions on the extracted ``5_7_eco`` put one delay
 cell at that pin (12.0 ps left at FF) and routed its net alone. Round G's
 sign-off met every timing and electrical check: 26 checks passed, and the
-two failures were the pending rows with nothing under them. A sign-off run
-without those rows was not made before this record.
+two failures were the pending rows with nothing under them. With those rows
+removed, ``signoff run signoff/sic.toml --record`` on the same database
+gave ``SIGNOFF PASS sic: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record``, with the same figures (setup +7.1 ps at
+func SS, hold +12.0 ps, power 32.79 mW, wire 886,783 um).
+
+The project's own checks on round G's database: ``make scan-sim`` SCAN
+PASS (eight chains, 1,331 to 1,332 bits each, no mismatch), ``make
+check-floorplan PLACED=build/sic/6_final.odb`` PASS, and ``make views``
+wrote the Liberty views at SS and FF (one corner a session), the abstract
+LEF, the netlist, both SDCs, the SPEF and the GDS. ``make clock-report``
+(extracted parasitics) FAIL on its limits, unchanged from round D within
+3 ps:
+
+.. code-block:: text
+
+   corner ss                      limit   measured
+   insertion, maximum (mean)
+     clk_core                       350   369.6 (307.1)
+     clk_d2                         420   348.0 (344.3)
+     clk_d4                         420   507.1 (391.3)
+     clk_fab                        350    95.6 (94.2)
+   skew within the domain, after credit
+     clk_core                        80   128.7
+     clk_d4                          80   137.2
+   crossing skew, after credit
+     clk_d2 to clk_core              80   -75.3
+     clk_core to clk_d2              80    71.8
+     clk_core to clk_d4              80   158.2
+     clk_d4 to clk_core              80  -125.5
+   corner ff: clk_core to clk_d4 92.6, clk_d4 to clk_core -79.7,
+   skew within clk_core 105.3 and clk_d4 89.8
 
 The project's own checks on round D's database: ``make scan-sim`` SCAN
 PASS, ``make check-floorplan`` PASS, ``make phase-sim`` and ``make

@@ -27,3 +27,4 @@ run,netlist,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 26,present RTL with scan chains,sign-off after ECO round E,7.1,,1.8,0,0,16273,eco.rst
 27,present RTL with scan chains,sign-off after ECO round F,7.1,,-7.4,0,0,16278,eco.rst
 28,present RTL with scan chains,sign-off after ECO round G,7.1,,12.0,0,0,16279,eco.rst
+29,present RTL with scan chains,sign-off after ECO round G without the empty pending rows (PASS),7.1,,12.0,0,0,16279,eco.rst

@@ -11,17 +11,18 @@ engine. It is one flat block, `sic`, in ASAP7 with six SRAM macros.
 
 ![layout](runs/routed.png)
 
-**Status: not signed off.** The present RTL, with eight scan chains, the
-clock tree stage's divider taps, hold repair in every mode and corner and
-seven rounds of ECO on the routed database (runs/eco.rst), routes clean.
-After round G every timing and electrical check passes (setup +7.1 ps func
-SS, hold +12.0 ps at FF); that sign-off run failed only on two pending rows
-that had nothing left under them, removed since, and a run without them
-has not been made yet. Gate-level
+**Status: signed off.** `signoff run signoff/sic.toml` gives SIGNOFF PASS
+(28 checks passed) on the present RTL, with eight scan chains, the clock
+tree stage's divider taps, hold repair in every mode and corner and seven
+rounds of ECO on the routed database (runs/eco.rst): setup +7.1 ps at func
+SS, hold +12.0 ps at FF, every electrical limit met, and gate-level
 simulation, equivalence with the synthesized netlist and with the RTL,
-power, IR drop, DRC, LVS, clock pin slew and port register skew pass.
-Crossing skew meets the 80 ps limit for the clk_d2 pairs but not for the
-clk_d4 pairs, and the hand-placed trunk and H-tree are not built.
+power, IR drop, DRC, LVS, clock pin slew and port register skew passed.
+The clock targets that sign-off does not measure are not met by this
+database: crossing skew meets the 80 ps limit for the clk_d2 pairs but not
+for the clk_d4 pairs, skew within clk_core and clk_d4 and the insertion of
+clk_core and clk_d4 are over their limits, and the hand-placed trunk and
+H-tree are not part of it (open items below).
 
 **RTL freeze.** The RTL is frozen at this commit. Scan, the clock trees,
 routing and sign-off called for no RTL change, and coverage stays in CI
@@ -38,16 +39,16 @@ a report, a review or a failing test.
 | Receive latency, fixed | at most 6 clk_d4 cycles | 2 in every run | bench, all runs |
 | Transmit latency | at most 10 clk_d4 cycles | 9 worst (8 in `workload`) | bench, all runs |
 | Update time at 12 taps | at most 200 clk_d4 cycles | 144 (64 cycles at 8 taps, scaled by 144/64) | bench `workload` |
-| Setup, routed, every mode and corner | no negative slack | +7.1 ps func SS after ECO round G; every other mode and corner more | runs/eco.rst |
-| Hold, routed, every mode and corner | no negative slack | +12.0 ps worst (FF) after ECO round G | runs/eco.rst |
-| Crossing skew per clock pair, after credit | 80 ps | SS: -74.7 (clk_d2 to clk_core), 71.2 (clk_core to clk_d2), 156.4 (clk_core to clk_d4), -120.2 ps (clk_d4 to clk_core); FF 91.0 ps for clk_core to clk_d4 | `make clock-report` after ECO round C (round D within 4 ps, runs/eco.rst) |
-| Insertion delay at SS, maximum (mean) | 350 ps (clk_core, clk_fab), 420 ps (divided), as targets | clk_core 362.7 (307.9), clk_d2 348.5, clk_d4 502.3 (390.4), clk_fab 95.5 ps; not padded | `make clock-report`, runs/eco.rst |
-| Skew within a domain, after credit | 80 ps | clk_core 129.6 ps, clk_d4 135.5 ps at SS | `make clock-report`, runs/eco.rst |
+| Setup, routed, every mode and corner | no negative slack | +7.1 ps func SS after ECO round G; every other mode and corner more | sign-off after round G, runs/eco.rst |
+| Hold, routed, every mode and corner | no negative slack | +12.0 ps worst (FF) after ECO round G | sign-off after round G, runs/eco.rst |
+| Crossing skew per clock pair, after credit | 80 ps | SS: -75.3 (clk_d2 to clk_core), 71.8 (clk_core to clk_d2), 158.2 (clk_core to clk_d4), -125.5 ps (clk_d4 to clk_core); FF 92.6 ps for clk_core to clk_d4 | `make clock-report` after ECO round G, runs/eco.rst |
+| Insertion delay at SS, maximum (mean) | 350 ps (clk_core, clk_fab), 420 ps (divided), as targets | clk_core 369.6 (307.1), clk_d2 348.0, clk_d4 507.1 (391.3), clk_fab 95.6 ps; not padded | `make clock-report` after ECO round G, runs/eco.rst |
+| Skew within a domain, after credit | 80 ps | clk_core 128.7 ps, clk_d4 137.2 ps at SS | `make clock-report` after ECO round G, runs/eco.rst |
 | Static IR drop | 2% per rail | 1.81% worst rail | runs/eco.rst |
 | Power, workload at TT | none given | 32.78 mW, 19.93 mW of it in the macros | runs/eco.rst |
 | SLVT share | at most 35% of cells | 18.1% (placed) | runs/full_flow.rst |
 | Outline and utilization | 1.6:1, 54% | 233.66 x 146.07 um core (die 237.98 x 150.39 um), 54% at the floorplan, 59.8% routed | runs/eco.rst |
-| Instances | about 50,000 (estimate) | 101,235 logic cells and 6 macros; 122,180 instances after ECO round C | runs/eco.rst |
+| Instances | about 50,000 (estimate) | 101,235 logic cells and 6 macros; 122,439 instances after ECO round G, taps included, fill and decaps not | runs/eco.rst |
 | DRC, LVS, routing | clean | 0 violations, 0 opens, 0 shorts; the kit has no antenna rules | runs/eco.rst |
 
 The instance count is about twice the plan's estimate at every tap count.
@@ -70,6 +71,7 @@ machine's `signoff` command; only its `SIGNOFF PASS` verdict is signed off.
 | `make bench` | the testbench through sign-off's bench check |
 | `make phase-sim`, `make xprop-sim` | the divided-clock phase simulation and the four-state reset simulation |
 | `make scan-sim`, `make clock-report` | the scan shift simulation and the clock report on the final database |
+| `make views` | the hand-off views under `build/sic/views/`: Liberty at SS and FF, abstract LEF, netlist, SDC per mode, SPEF, GDS |
 
 `.ci/run` installs what CI needs and runs `make ci`.
 
