@@ -1,5 +1,7 @@
 BUILD ?= build/sic
 TAPS ?=
+# clock tree style of the clock tree stage: stock or htree (flow/config.tcl)
+CLOCK_TREE ?= stock
 RTL_FILES ?= $(filter-out rtl/sic_clock_gate.v,$(wildcard rtl/*.v))
 FUNC_SDC := constraints/sic_func.sdc
 CONFIG := signoff/sic.toml
@@ -7,6 +9,7 @@ CONFIG := signoff/sic.toml
 export FLOW_DIR := $(CURDIR)/flow
 export BUILD := $(abspath $(BUILD))
 export TAPS
+export CLOCK_TREE
 export RTL_FILES
 export SDC := $(CURDIR)/$(FUNC_SDC)
 export TMPDIR ?= /tmp
@@ -52,8 +55,13 @@ $(BUILD)/3_place.odb: $(BUILD)/3_1_global_place.odb flow/place.tcl flow/report.t
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/reports/3_place_boxes.tsv $(BUILD)/3_place.png
 
 cts: $(BUILD)/4_cts.odb
-$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl flow/clock_moves.tcl flow/divider_taps.tcl flow/crossing_evening.tcl flow/scan_reorder.tcl flow/scan_report.tcl flow/port_registers.tcl flow/report.tcl $(FUNC_SDC)
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl flow/memory_clocks.tcl flow/clock_htree.tcl flow/clock_leaves.tcl flow/clock_moves.tcl flow/divider_taps.tcl flow/crossing_evening.tcl flow/scan_reorder.tcl flow/scan_report.tcl flow/port_registers.tcl flow/report.tcl $(FUNC_SDC)
+ifeq ($(CLOCK_TREE),htree)
+	VIEW_CORNER=ss CTS_TREE_ONLY=1 $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_1_cts_tree.log
+	CTS_FROM_TREE=1 $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+else
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+endif
 
 # hold repair, one mode and corner a session
 SHIFT_SDC := $(CURDIR)/constraints/sic_shift.sdc
@@ -83,6 +91,9 @@ $(BUILD)/5_route.odb: $(BUILD)/4_5_hold_shift_ff.odb flow/route.tcl flow/report.
 # with 10%. each round ends in a new route, of every signal net up to round E
 # and only of the changed cells' nets in round F.
 ECO_DIR := $(BUILD)/eco
+# the rounds before F route every signal net again on the stock tree; on the
+# H-tree they route only the changed cells' nets, as F and G do
+ECO_EARLY_SCOPE := $(if $(filter htree,$(CLOCK_TREE)),touched,all)
 ECO_RUN := $(OPENROAD) flow/eco.tcl
 ECO_INPUTS := flow/eco.tcl flow/setup.tcl flow/report.tcl $(FUNC_SDC)
 ECO_B_EDITS := $(ECO_DIR)/b_port.tcl $(ECO_DIR)/b_setup.tcl
@@ -98,7 +109,7 @@ $(BUILD)/%.spef: $(BUILD)/%.odb $(ECO_INPUTS)
 $(ECO_DIR)/a_clock.tcl: $(BUILD)/5_route.spef $(ECO_INPUTS) | $(ECO_DIR)
 	ECO_STEP=clock ECO_FROM=5_route VIEW_CORNER=tt ECO_OUT=$@ $(ECO_RUN) 2>&1 | tee $(LOGS)/a_clock.log
 $(BUILD)/5_2_eco_clock.odb: $(ECO_DIR)/a_clock.tcl $(ECO_INPUTS)
-	FLOW_THREADS=$(ROUTE_THREADS) ECO_STEP=route ECO_FROM=5_route ECO_TO=5_2_eco_clock ECO_EDITS=$< $(ECO_RUN) 2>&1 | tee $(LOGS)/5_2_eco_clock.log
+	FLOW_THREADS=$(ROUTE_THREADS) ECO_ROUTE_SCOPE=$(ECO_EARLY_SCOPE) ECO_STEP=route ECO_FROM=5_route ECO_TO=5_2_eco_clock ECO_EDITS=$< $(ECO_RUN) 2>&1 | tee $(LOGS)/5_2_eco_clock.log
 $(ECO_DIR)/b_port.tcl: $(BUILD)/5_2_eco_clock.spef flow/clock_moves.tcl $(ECO_INPUTS)
 	ECO_STEP=port ECO_FROM=5_2_eco_clock VIEW_CORNER=ss ECO_OUT=$@ $(ECO_RUN) 2>&1 | tee $(LOGS)/b_port.log
 $(ECO_DIR)/b_setup.tcl: $(ECO_DIR)/b_port.tcl $(ECO_INPUTS)
@@ -116,13 +127,14 @@ $(ECO_DIR)/e_electrical.tcl: $(BUILD)/5_5_eco.spef $(ECO_INPUTS)
 $(ECO_DIR)/f_electrical.tcl: $(BUILD)/5_6_eco.spef $(ECO_INPUTS)
 	ECO_STEP=electrical ECO_ROUND=f ECO_SLEW_FRACTION=0.9 ECO_FROM=5_6_eco VIEW_CORNER=ss ECO_OUT=$@ $(ECO_RUN) 2>&1 | tee $(LOGS)/f_electrical.log
 
-# a hold round: $(1) its letter, $(2) the database it starts from, $(3) its
+# a hold round: $(1) its letter, $(2) the database it starts from, whose
+# parasitics it reads (round G has no edit scripts to stand for them), $(3) its
 # edit scripts, $(4) its hold margin in ps. FF and TT sessions of each mode give the steps that each
 # endpoint wants; the SS sessions take them, shift first, with setup watched.
 define eco_hold_round
-$(ECO_DIR)/$(1)_hold_func_ff.tsv $(ECO_DIR)/$(1)_hold_func_tt.tsv: $(ECO_DIR)/$(1)_hold_func_%.tsv: $(3) $(ECO_INPUTS)
+$(ECO_DIR)/$(1)_hold_func_ff.tsv $(ECO_DIR)/$(1)_hold_func_tt.tsv: $(ECO_DIR)/$(1)_hold_func_%.tsv: $(BUILD)/$(2).spef $(3) $(ECO_INPUTS)
 	ECO_STEP=hold ECO_ROUND=$(1) ECO_HOLD_MARGIN=$(4) ECO_FROM=$(2) ECO_EDITS="$(3)" ECO_OUT=$$@ VIEW_CORNER=$$* $(ECO_RUN) 2>&1 | tee $(LOGS)/$(1)_hold_func_$$*.log
-$(ECO_DIR)/$(1)_hold_shift_ff.tsv $(ECO_DIR)/$(1)_hold_shift_tt.tsv: $(ECO_DIR)/$(1)_hold_shift_%.tsv: $(3) constraints/sic_shift.sdc $(ECO_INPUTS)
+$(ECO_DIR)/$(1)_hold_shift_ff.tsv $(ECO_DIR)/$(1)_hold_shift_tt.tsv: $(ECO_DIR)/$(1)_hold_shift_%.tsv: $(BUILD)/$(2).spef $(3) constraints/sic_shift.sdc $(ECO_INPUTS)
 	ECO_STEP=hold ECO_ROUND=$(1) ECO_HOLD_MARGIN=$(4) ECO_FROM=$(2) ECO_EDITS="$(3)" ECO_OUT=$$@ SDC=$(SHIFT_SDC) VIEW_CORNER=$$* $(ECO_RUN) 2>&1 | tee $(LOGS)/$(1)_hold_shift_$$*.log
 $(ECO_DIR)/$(1)_hold_shift_ss.tsv: $(addprefix $(ECO_DIR)/$(1)_hold_,func_ff.tsv func_tt.tsv shift_ff.tsv shift_tt.tsv) $(ECO_INPUTS)
 	ECO_STEP=hold ECO_ROUND=$(1) ECO_HOLD_MARGIN=$(4) ECO_FROM=$(2) ECO_EDITS="$(3)" ECO_OUT=$$@ SDC=$(SHIFT_SDC) VIEW_CORNER=ss ECO_SETUP_CAP=1 \
@@ -146,16 +158,16 @@ $(eval $(call eco_hold_round,f,5_6_eco,$(ECO_F_EDITS),12))
 $(eval $(call eco_hold_round,g,5_7_eco,,12))
 
 $(BUILD)/5_3_eco.odb: $(ECO_DIR)/b_hold_func_ss.tsv $(ECO_B_EDITS) $(ECO_INPUTS)
-	FLOW_THREADS=$(ROUTE_THREADS) ECO_STEP=route ECO_FROM=5_2_eco_clock ECO_TO=5_3_eco ECO_EDITS="$(ECO_B_EDITS)" ECO_DELAYS=$< \
+	FLOW_THREADS=$(ROUTE_THREADS) ECO_ROUTE_SCOPE=$(ECO_EARLY_SCOPE) ECO_STEP=route ECO_FROM=5_2_eco_clock ECO_TO=5_3_eco ECO_EDITS="$(ECO_B_EDITS)" ECO_DELAYS=$< \
 	    $(ECO_RUN) 2>&1 | tee $(LOGS)/5_3_eco.log
 $(BUILD)/5_4_eco.odb: $(ECO_DIR)/c_hold_func_ss.tsv $(ECO_C_EDITS) $(ECO_INPUTS)
-	FLOW_THREADS=$(ROUTE_THREADS) ECO_STEP=route ECO_ROUND=c ECO_FROM=5_3_eco ECO_TO=5_4_eco ECO_EDITS="$(ECO_C_EDITS)" ECO_DELAYS=$< \
+	FLOW_THREADS=$(ROUTE_THREADS) ECO_ROUTE_SCOPE=$(ECO_EARLY_SCOPE) ECO_STEP=route ECO_ROUND=c ECO_FROM=5_3_eco ECO_TO=5_4_eco ECO_EDITS="$(ECO_C_EDITS)" ECO_DELAYS=$< \
 	    $(ECO_RUN) 2>&1 | tee $(LOGS)/5_4_eco.log
 $(BUILD)/5_5_eco.odb: $(ECO_DIR)/d_hold_func_ss.tsv $(ECO_D_EDITS) $(ECO_INPUTS)
-	FLOW_THREADS=$(ROUTE_THREADS) ECO_STEP=route ECO_ROUND=d ECO_FROM=5_4_eco ECO_TO=5_5_eco ECO_EDITS="$(ECO_D_EDITS)" ECO_DELAYS=$< \
+	FLOW_THREADS=$(ROUTE_THREADS) ECO_ROUTE_SCOPE=$(ECO_EARLY_SCOPE) ECO_STEP=route ECO_ROUND=d ECO_FROM=5_4_eco ECO_TO=5_5_eco ECO_EDITS="$(ECO_D_EDITS)" ECO_DELAYS=$< \
 	    $(ECO_RUN) 2>&1 | tee $(LOGS)/5_5_eco.log
 $(BUILD)/5_6_eco.odb: $(ECO_DIR)/e_hold_func_ss.tsv $(ECO_E_EDITS) $(ECO_INPUTS)
-	FLOW_THREADS=$(ROUTE_THREADS) ECO_STEP=route ECO_ROUND=e ECO_FROM=5_5_eco ECO_TO=5_6_eco ECO_EDITS="$(ECO_E_EDITS)" ECO_DELAYS=$< \
+	FLOW_THREADS=$(ROUTE_THREADS) ECO_ROUTE_SCOPE=$(ECO_EARLY_SCOPE) ECO_STEP=route ECO_ROUND=e ECO_FROM=5_5_eco ECO_TO=5_6_eco ECO_EDITS="$(ECO_E_EDITS)" ECO_DELAYS=$< \
 	    $(ECO_RUN) 2>&1 | tee $(LOGS)/5_6_eco.log
 $(BUILD)/5_7_eco.odb: $(ECO_DIR)/f_hold_func_ss.tsv $(ECO_F_EDITS) $(ECO_INPUTS)
 	FLOW_THREADS=$(ROUTE_THREADS) ECO_STEP=route ECO_ROUND=f ECO_ROUTE_SCOPE=touched ECO_FROM=5_6_eco ECO_TO=5_7_eco ECO_EDITS="$(ECO_F_EDITS)" ECO_DELAYS=$< \

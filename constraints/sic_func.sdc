@@ -5,15 +5,15 @@ create_clock -name clk_core -period 941.18 [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
-# divided clocks on the divider gate outputs
+# divided clocks on the divider gate outputs, the gates' regional clones included
 create_generated_clock -name clk_d2 -source [get_ports clk_core] -edges {1 2 5} \
-    [get_pins u_div_d2.u_icg/GCLK]
+    [get_pins u_div_d2.u_icg*/GCLK]
 set_clock_uncertainty -setup 50 [get_clocks clk_d2]
 set_clock_uncertainty -hold 10 [get_clocks clk_d2]
 
-# one clk_d4 over all seven d4 divider gates
+# one clk_d4 over all seven d4 divider gates and their clones
 create_generated_clock -name clk_d4 -source [get_ports clk_core] -edges {1 2 9} \
-    [get_pins u_div_d4_*.u_icg/GCLK]
+    [get_pins u_div_d4_*.u_icg*/GCLK]
 set_clock_uncertainty -setup 90 [get_clocks clk_d4]
 set_clock_uncertainty -hold 10 [get_clocks clk_d4]
 

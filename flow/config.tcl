@@ -82,8 +82,11 @@ set cts_cluster_diameter 30
 set memory_clock_buffer BUFx12_ASAP7_75t_SL
 set delay_group_pins 4
 set cts_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : {}}]
-# crossing registers evened leaf by leaf after the divider taps
-set crossing_evening 1
+# stock: the tree builder's tree with divider gates moved to taps of it;
+# htree: the placed trunk, H-tree and regional gates of clock_htree.tcl
+set clock_tree_style [expr {[info exists ::env(CLOCK_TREE)] ? $::env(CLOCK_TREE) : "stock"}]
+# crossing registers evened leaf by leaf after the divider taps or the H-tree
+set crossing_evening [expr {[info exists ::env(CROSSING_EVENING)] ? $::env(CROSSING_EVENING) : 1}]
 
 # finishing
 set fill_cells {}

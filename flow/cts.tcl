@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/memory_clocks.tcl
 
 # crossing registers
 proc register_clock_pin {pin} {
@@ -49,102 +50,40 @@ if {[info exists ::env(CTS_FROM_TREE)] && $::env(CTS_FROM_TREE)} {
     prepare_repair
     set block [ord::get_db_block]
 
-    # memory clock pins
-    # the tree builder puts the memories on a separate macro tree that arrives far
-    # from their registers, so their clock pins are taken off before the tree and
-    # joined to it again afterwards.
-    set memory_clocks {}
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ![string match *clk [[$iterm getMTerm] getName]]} continue
-            set net [$iterm getNet]
-            if {$net eq "NULL"} continue
-            lappend memory_clocks $iterm [$net getName]
-            $iterm disconnect
+    if {$clock_tree_style eq "htree"} {
+        # with both corners loaded a divided clock's slow-corner arrival reads
+        # about 40 ps early (clk_d4 mean 289.1 ps against 328.9 ps in a session
+        # of SS alone), and the evening compares the divided clocks with
+        # clk_core, so the tree and its evening run in a session of SS alone
+        if {$corners ne "ss"} { error "the H-tree and its evening run with VIEW_CORNER=ss, not with $corners" }
+        source $::env(FLOW_DIR)/clock_htree.tcl
+        set ::clock_tree_built 1
+        read_sdc $sdc_file
+        set_propagated_clock [all_clocks]
+        estimate_parasitics -placement
+        source $::env(FLOW_DIR)/clock_moves.tcl
+        source $::env(FLOW_DIR)/clock_leaves.tcl
+        estimate_parasitics -placement
+        set file [open $build/reports/4_1_cts_tree.txt w]
+        puts $file $leaf_summary
+        if {$crossing_evening} {
+            source $::env(FLOW_DIR)/crossing_evening.tcl
+            puts $file $crossing_summary
         }
-    }
+        close $file
+    } else {
+        set memory_clocks [memory_clocks_detach]
 
-    # tree
-    # the tree builder delayed the clock into each divider and functional gate to
-    # the registers' own latency, and the trees behind the gates came on top of
-    # it (clk_d4 at 671 ps against 275 for clk_core), so it adds no such delay.
-    clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
-        -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-        -apply_ndr none -no_insertion_delay {*}$cts_options
-    repair_clock_nets
+        # tree
+        # the tree builder delayed the clock into each divider and functional gate to
+        # the registers' own latency, and the trees behind the gates came on top of
+        # it (clk_d4 at 671 ps against 275 for clk_core), so it adds no such delay.
+        clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
+            -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+            -apply_ndr none -no_insertion_delay {*}$cts_options
+        repair_clock_nets
 
-    # the memory gets its own buffer beside its clock pin, fed from the net that
-    # feeds the nearest leaf buffer, so that it is clocked at about the time of
-    # the registers of that leaf.
-    proc nearest_leaf_driver {iterm root} {
-        set pin [$iterm getBBox]
-        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-        set best ""
-        set best_distance 1e18
-        set pending [list [[ord::get_db_block] findNet $root]]
-        while {[llength $pending]} {
-            set net [lindex $pending 0]
-            set pending [lrange $pending 1 end]
-            set drives_flop 0
-            foreach load [$net getITerms] {
-                if {![$load isInputSignal]} continue
-                set inst [$load getInst]
-                set master [[$inst getMaster] getName]
-                # a functional gate's subtree is not followed, because its clock stops
-                # whenever the gate's enable is low
-                if {[string match BUF* $master]} {
-                    set output [$inst findITerm Y]
-                    if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
-                } else {
-                    set drives_flop 1
-                }
-            }
-            set driver [$net getFirstOutput]
-            if {!$drives_flop || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-            lassign [[$driver getInst] getLocation] dx dy
-            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-            if {$distance < $best_distance} {
-                set best [$driver getInst]
-                set best_distance $distance
-            }
-        }
-        return $best
-    }
-
-    # leaves are found for every memory before any buffer is added, and the two
-    # clock pins of a register file share one buffer
-    set memory_buffer [[ord::get_db] findMaster $memory_clock_buffer]
-    set feeds {}
-    foreach {iterm root} $memory_clocks {
-        set key "[[$iterm getInst] getName] $root"
-        if {![dict exists $feeds $key]} {
-            dict set feeds $key [list [nearest_leaf_driver $iterm $root] {}]
-        }
-        set entry [dict get $feeds $key]
-        dict set feeds $key [list [lindex $entry 0] [concat [lindex $entry 1] [list $iterm]]]
-    }
-    set count 0
-    dict for {key entry} $feeds {
-        lassign $key macro root
-        lassign $entry leaf iterms
-        if {$leaf eq ""} {
-            foreach iterm $iterms { $iterm connect [$block findNet $root] }
-            puts "memory clock: $macro on $root, no leaf buffer found"
-            continue
-        }
-        set buffer [odb::dbInst_create $block $memory_buffer memory_clock_buffer_$count]
-        set net [odb::dbNet_create $block memory_clock_$count]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
-        [$buffer findITerm Y] connect $net
-        foreach iterm $iterms { $iterm connect $net }
-        set pin [[lindex $iterms 0] getBBox]
-        $buffer setLocation [$pin xMin] [$pin yMin]
-        $buffer setPlacementStatus PLACED
-        puts "memory clock: $macro beside [$leaf getName]"
-        incr count
+        memory_clocks_attach $memory_clocks
     }
     save_stage 4_1_cts_tree
     if {[info exists ::env(CTS_TREE_ONLY)]} { exit 0 }
@@ -156,15 +95,16 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# divider gates moved up the clk_core tree
+# divider gates moved up the clk_core tree, and the crossing registers
+# toward the clk_core mean (the H-tree's evening ran with its tree)
 source $::env(FLOW_DIR)/clock_moves.tcl
-source $::env(FLOW_DIR)/divider_taps.tcl
-estimate_parasitics -placement
-
-# crossing registers toward the clk_core mean
-if {$crossing_evening} {
-    source $::env(FLOW_DIR)/crossing_evening.tcl
+if {$clock_tree_style ne "htree"} {
+    source $::env(FLOW_DIR)/divider_taps.tcl
     estimate_parasitics -placement
+    if {$crossing_evening} {
+        source $::env(FLOW_DIR)/crossing_evening.tcl
+        estimate_parasitics -placement
+    }
 }
 
 # scan order by clock leaf, now that the leaves exist
@@ -193,12 +133,18 @@ foreach corner $corners {
         puts $file [format "mean arrival %s %s %.1f ps" $corner $clock [mean_clock_arrival $clock $corner]]
     }
 }
-puts $file "\n$divider_summary"
-puts $file $divider_header
-foreach row $divider_rows { puts $file $row }
+if {$clock_tree_style ne "htree"} {
+    puts $file "\n$divider_summary"
+    puts $file $divider_header
+    foreach row $divider_rows { puts $file $row }
+} else {
+    set tree_report [open $build/reports/4_1_cts_tree.txt]
+    puts $file "\n[string trim [read $tree_report]]"
+    close $tree_report
+}
 puts $file "\n$port_summary"
 puts $file [format "%-48s %-9s %7s %7s  %s" "register clock pin" clock before after "change (offsets from the mean, ps at SS)"]
 foreach line $port_table { puts $file $line }
-if {$crossing_evening} { puts $file "\n$crossing_summary" }
+if {$crossing_evening && $clock_tree_style ne "htree"} { puts $file "\n$crossing_summary" }
 close $file
 save_stage 4_cts

@@ -28,3 +28,4 @@ run,netlist,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 27,present RTL with scan chains,sign-off after ECO round F,7.1,,-7.4,0,0,16278,eco.rst
 28,present RTL with scan chains,sign-off after ECO round G,7.1,,12.0,0,0,16279,eco.rst
 29,present RTL with scan chains,sign-off after ECO round G without the empty pending rows (PASS),7.1,,12.0,0,0,16279,eco.rst
+30,present RTL with scan chains,clock tree (placed trunk and H-tree with regional gates),0.3,0,-177.1,,,20141.5,clock_htree.rst

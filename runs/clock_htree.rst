@@ -1,0 +1,97 @@
+Placed trunk, H-tree and regional gates
+=======================================
+
+The clock plan of the specification (Clock tree plan) puts clk_core in a
+hand-placed trunk from the southwest pin to the core centre and a
+hand-placed H-tree to regional taps, with the divider gates at the taps and
+the tree builder completing the subtrees. The stock tree of the signed-off
+database could not meet the clock targets: the RLS clk_d4 subtree (divider
+gate, four levels, a functional gate, three levels) was longer than the
+whole clk_core tree (runs/clock_taps.rst). The clock tree stage now builds
+the plan's structure when run with ``CLOCK_TREE=htree``
+(``flow/clock_htree.tcl``, ``flow/clock_leaves.tcl``); the default stays
+``stock`` until the H-tree database is routed and signed off.
+
+Structure
+---------
+
+* A grid of 4 x 4 regions over the core, 58.4 x 36.5 um each. The trunk
+  runs up from the clk_core pin and across to the centre with a
+  BUFx12f_SL at most 50 um apart (4 buffers), and the H-tree branches in x
+  and y in turn to one tap buffer at the centre of each region (15 branch
+  buffers, 16 taps). A point that falls on a macro or its halo moves to the
+  nearest free edge. The trunk and H-tree nets carry a non-default rule of
+  double width and spacing on M5 and M6.
+* Every clock gate, divider or functional, is cloned per region of its
+  loads: the divider gates in every region that they reach, the functional
+  gates where a region holds 8 loads or more (fewer go to the nearest
+  clone), and a gate drives at most 12 clock gates of its region. 139
+  clones on the present placed database. The SDC's generated clocks take
+  the divider gates' clones by name (``u_div_d4_*.u_icg*``).
+* Every register is two cells below its tap: clk_core through a core
+  buffer and then a functional gate or a core leaf buffer, the divided
+  clocks through their divider gate and then a functional gate or a
+  divided leaf buffer. The first stage is sized by its loads (ICGx2, x4 or
+  x8DC, BUFx4f, x8 or x12f, all SLVT). The tree builder then builds only
+  the 301 leaf trees, each inside one region, and moves the second-stage
+  cells to their sinks' centre, from where they are put back at their tap.
+  The memories stay on their gates' nets.
+* Leaf evening (session of SS alone): the registers below one second-stage
+  cell are a leaf; a leaf late by more than 20 ps against its clock's mean
+  loses the tree builder's root buffer and gets a larger second-stage cell,
+  where that brings it nearer; a leaf early by more than 20 ps gets a delay
+  cell below its second-stage cell. clk_fab gets delay cells before the
+  shift-mode mux up to the clk_core mean.
+* The crossing evening of the stock flow then runs in the same session,
+  without bypasses: on the H-tree a bypass of a late leaf overshot (worst
+  leaf offset 35.3 ps before, 56.2 ps after).
+
+With both corners loaded a divided clock's slow-corner arrival read about
+40 ps early (clk_d4 mean 289.1 ps in a session with SS and FF, 328.9 ps in
+a session of SS alone, same database), so the crossing evening, which
+compares the divided clocks with clk_core, delayed 90 leaves that were not
+early. The tree, the leaf evening and the crossing evening therefore run in
+one session of SS alone (``VIEW_CORNER=ss CTS_TREE_ONLY=1``), and the rest
+of the clock tree stage (scan order, port registers, setup repair) in a
+second session with both corners.
+
+Results at the clock tree stage
+-------------------------------
+
+``scripts/clock_report.sh`` on ``4_1_cts_tree`` (estimated wires, clock
+wires on M5), ps at SS. The stock column is the signed-off database's
+clock tree stage as recorded in runs/clock_taps.rst (taps and evening)
+and, for insertion and skew, its routed figures after ECO round G
+(runs/eco.rst).
+
+.. code-block:: text
+
+                                    stock tree        H-tree, tree   H-tree, leaf and
+                                    (routed, round G) only           crossing evening
+   insertion max (mean)
+     clk_core                       369.6 (307.1)     339.2 (321.4)  339.2 (321.8)
+     clk_d2                         348.0             293.3 (288.2)  346.5 (320.1)
+     clk_d4                         507.1 (391.3)     365.2 (328.9)  375.7 (330.7)
+     clk_fab                         95.6             96.4            331.7 (330.7)
+   skew within the domain, after credit
+     clk_core                       128.7             58.9            51.0
+     clk_d2                          10.3             12.3            47.1
+     clk_d4                         137.2             85.5            82.3
+   crossing skew after credit (mean difference)
+     clk_d2 to clk_core             -75.3             46.1 (27.5)    -50.5 (-7.1)
+     clk_core to clk_d2              71.8            -46.6 (-29.5)    32.1 (12.4)
+     clk_core to clk_d4             158.2            -61.3 (-1.8)     67.9 (8.0)
+     clk_d4 to clk_core            -125.5            -72.4 (-24.4)   -77.2 (-24.3)
+
+At FF every figure of the last column meets its limit (crossing skew at
+most 50.5 ps, skew within clk_d4 55.6 ps). The one miss at SS is the skew
+within clk_d4, 82.3 ps after credit on ``u_sched.kernel_index_valid`` to
+``u_bank.stage_tap[12].value[9]``: the bank's stage-tap leaves hang below a
+divider gate whose other leaves were sized up by the late-leaf step, which
+slowed their common first-stage cell. The tap arrives at about 190 ps at SS
+(trunk about 70 ps, H-tree about 120 ps), against the plan's 70 and 100 ps.
+
+Not checked here: the figures are on estimated wires before hold repair,
+routing and ECO; the H-tree database has not yet been routed or signed off.
+The trunk and H-tree nets carry the M5 and M6 rule, but the router is not
+held to those layers for them.
