@@ -414,13 +414,17 @@ for {set k 0} {$k < $htree_trunk_buffers} {incr k} {
 }
 [$htree_top findITerm A] connect $htree_previous_net
 
-# the trunk and the H-tree run on M5 and M6 with double width and spacing
+# the trunk and the H-tree run on M5 and M6 with double width and spacing.
+# the rule names every routing layer, the others at their own width and
+# spacing: with M5 and M6 alone the global router's parasitics estimate
+# crashed on a segment of such a net on another layer.
 set htree_ndr [odb::dbTechNonDefaultRule_create $block $htree_ndr_name]
-foreach name $htree_ndr_layers {
-    set layer [[ord::get_db_tech] findLayer $name]
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set factor [expr {[$layer getName] in $htree_ndr_layers ? 2 : 1}]
     set rule [odb::dbTechLayerRule_create $htree_ndr $layer]
-    $rule setWidth [expr {2 * [$layer getWidth]}]
-    $rule setSpacing [expr {2 * [$layer getSpacing]}]
+    $rule setWidth [expr {$factor * [$layer getWidth]}]
+    $rule setSpacing [expr {$factor * [$layer getSpacing]}]
 }
 foreach net $htree_trunk_nets { $net setNonDefaultRule $htree_ndr }
 
