@@ -273,8 +273,37 @@ set htree_leaf_nets {}
 # sinks' centre and which is put back afterwards
 set htree_stage_point [dict create]
 set htree_regions [lsort -integer [dict keys $htree_tap_loads]]
+# a tap stands at its region's centre, or, where a macro covers the centre,
+# at the free point nearest the centre of the region's loads: the tap of the
+# region that holds most of the first bank memory had gone to the memory's
+# far edge, 48 um from the registers on its other side, and those leaves
+# came 100 ps late once routed
+proc htree_tap_point {region entries} {
+    lassign [htree_region_centre $region] cx cy
+    lassign [htree_free_point $cx $cy] fx fy
+    if {$fx == $cx && $fy == $cy} { return [list $cx $cy] }
+    set sx 0.0
+    set sy 0.0
+    set count 0
+    # a gate counts by the registers and gates below it
+    foreach entry $entries {
+        set inst [[lindex $entry 1] getInst]
+        set points [list [htree_inst_point $inst]]
+        if {[htree_is_gate $inst]} {
+            set below [htree_loads [[$inst findITerm GCLK] getNet]]
+            if {[llength $below]} { set points [lmap iterm $below {htree_inst_point [$iterm getInst]}] }
+        }
+        foreach point $points {
+            set sx [expr {$sx + [lindex $point 0]}]
+            set sy [expr {$sy + [lindex $point 1]}]
+            incr count
+        }
+    }
+    return [htree_free_point [expr {$sx / $count}] [expr {$sy / $count}]]
+}
+
 foreach region $htree_regions {
-    lassign [htree_free_point {*}[htree_region_centre $region]] cx cy
+    lassign [htree_tap_point $region [dict get $htree_tap_loads $region]] cx cy
     set tap_net [htree_new_net htree_tap_$region]
     set tap [htree_new_cell $htree_buffer htree_tap_$region $cx $cy]
     [$tap findITerm Y] connect $tap_net
@@ -414,16 +443,17 @@ for {set k 0} {$k < $htree_trunk_buffers} {incr k} {
 }
 [$htree_top findITerm A] connect $htree_previous_net
 
-# the trunk and the H-tree run on M5 and M6 with double width and spacing.
-# the rule names every routing layer, the others at their own width and
-# spacing: with M5 and M6 alone the global router's parasitics estimate
-# crashed on a segment of such a net on another layer.
+# the trunk and the H-tree run on M5 and M6 with double spacing. the rule
+# names every routing layer, the others at their own spacing: with M5 and M6
+# alone the global router's parasitics estimate crashed on a segment of such
+# a net on another layer. double width too left three rect-only violations
+# at the jogs of one H-tree net on M5 after detailed routing.
 set htree_ndr [odb::dbTechNonDefaultRule_create $block $htree_ndr_name]
 foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] ne "ROUTING"} continue
     set factor [expr {[$layer getName] in $htree_ndr_layers ? 2 : 1}]
     set rule [odb::dbTechLayerRule_create $htree_ndr $layer]
-    $rule setWidth [expr {$factor * [$layer getWidth]}]
+    $rule setWidth [$layer getWidth]
     $rule setSpacing [expr {$factor * [$layer getSpacing]}]
 }
 foreach net $htree_trunk_nets { $net setNonDefaultRule $htree_ndr }

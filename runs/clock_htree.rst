@@ -19,9 +19,12 @@ Structure
   runs up from the clk_core pin and across to the centre with a
   BUFx12f_SL at most 50 um apart (4 buffers), and the H-tree branches in x
   and y in turn to one tap buffer at the centre of each region (15 branch
-  buffers, 16 taps). A point that falls on a macro or its halo moves to the
-  nearest free edge. The trunk and H-tree nets carry a non-default rule of
-  double width and spacing on M5 and M6.
+  buffers, 16 taps). A buffer whose point falls on a macro or its halo
+  moves to the nearest free edge; a tap whose region centre is covered
+  goes to the free point nearest the centre of the region's registers
+  (since the first route, below). The trunk and H-tree nets carry a
+  non-default rule of double spacing on M5 and M6 (double width as well
+  until the first route).
 * Every clock gate, divider or functional, is cloned per region of its
   loads: the divider gates in every region that they reach, the functional
   gates where a region holds 8 loads or more (fewer go to the nearest
@@ -58,7 +61,7 @@ second session with both corners.
 Results at the clock tree stage
 -------------------------------
 
-``scripts/clock_report.sh`` on ``4_1_cts_tree`` (estimated wires, clock
+``scripts/clock_report.sh`` on ``4_1_cts_tree`` before the tap change of the first route (estimated wires, clock
 wires on M5), ps at SS. The stock column is the signed-off database's
 clock tree stage as recorded in runs/clock_taps.rst (taps and evening)
 and, for insertion and skew, its routed figures after ECO round G
@@ -91,7 +94,54 @@ divider gate whose other leaves were sized up by the late-leaf step, which
 slowed their common first-stage cell. The tap arrives at about 190 ps at SS
 (trunk about 70 ps, H-tree about 120 ps), against the plan's 70 and 100 ps.
 
-Not checked here: the figures are on estimated wires before hold repair,
-routing and ECO; the H-tree database has not yet been routed or signed off.
-The trunk and H-tree nets carry the M5 and M6 rule, but the router is not
-held to those layers for them.
+First route
+-----------
+
+The H-tree database went on through hold repair (1,679 delay cells in the
+four sessions, against 1,255 on the stock tree; worst hold after them
++8.9 ps at FF) and the routing stage (``make route``). Global routing first
+crashed in the parasitics estimate on an H-tree net, because the rule named
+only M5 and M6; with every routing layer in the rule it ended with no
+overflow. Detailed routing left 3 rect-only violations at the jogs of one
+H-tree net (``htree_branch_4``) on M5, from the doubled width; 899,955 um of
+wire (885,715 um on the stock tree), setup -0.52 ps on routed estimates
+before the ECO.
+
+``scripts/clock_report.sh`` on that ``5_route`` with its extracted
+parasitics, ps at SS (FF in brackets where it fails):
+
+.. code-block:: text
+
+   insertion max (mean)     clk_core 266.3 (243.7), clk_d2 251.8, clk_d4 349.0 (255.7),
+                            clk_d4 macros 351.7, clk_fab 331.0 (330.0)
+   skew within the domain   clk_core 61.5, clk_d2 37.1, clk_d4 152.6 (FF 113.4)
+   crossing skew            clk_d2 to clk_core 41.1, clk_core to clk_d2 -28.0,
+                            clk_core to clk_d4 60.2, clk_d4 to clk_core -105.0
+                            (means differ by -3.5, -9.9, 0.8, -35.7)
+
+Every tap arrived at 117.5 ps. The misses come from the bank's leaves: the
+centre of the region holding most of the first bank memory lies on the
+memory, so its tap went to the memory's west edge (x 70.5 um), while the
+registers of the bank's stage taps stand on its east side (x 118 um and
+more); the gate at the tap drove them through 48 um of wire, and they
+arrived about 100 ps after the other clk_d4 leaves. The estimates of the
+clock tree stage, with clock wires taken on M5, had not shown it (skew
+within clk_d4 82.3 ps there).
+
+Two changes follow, and the stage is run again through routing: a tap
+whose region centre is covered by a macro now stands at the free point
+nearest the centre of that region's registers, and the rule keeps the
+width and doubles only the spacing on M5 and M6.
+
+Second route, with both changes (``make route CLOCK_TREE=htree``): detailed
+routing ended with 0 violations, 903,548 um of wire, setup -0.18 ps on
+routed estimates before the ECO. Its clock tree stage read, on estimated
+wires at SS, clk_core insertion 355.4 ps at most and skew within clk_d4
+86.8 ps, every other figure within its limit, and every figure at FF
+within its limit; the estimates of the first form had read 72 to 80 ps
+above its routed insertion. The clock report on the second route's
+extracted parasitics was not run.
+
+Not checked here: the H-tree database has not been through the ECO or
+signed off. The trunk and H-tree nets carry the M5 and M6 rule, but the
+router is not held to those layers for them.

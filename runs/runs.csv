@@ -29,3 +29,5 @@ run,netlist,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 28,present RTL with scan chains,sign-off after ECO round G,7.1,,12.0,0,0,16279,eco.rst
 29,present RTL with scan chains,sign-off after ECO round G without the empty pending rows (PASS),7.1,,12.0,0,0,16279,eco.rst
 30,present RTL with scan chains,clock tree (placed trunk and H-tree with regional gates),0.3,0,-177.1,,,20141.5,clock_htree.rst
+31,present RTL with scan chains,routing (H-tree first form; 3 rect-only violations on one H-tree net),-0.5,-0.7,-194.2,0,3,20486.0,clock_htree.rst
+32,present RTL with scan chains,routing (H-tree with taps at their registers and spacing rule),-0.2,-0.2,-176.4,0,0,20494.2,clock_htree.rst
