@@ -139,8 +139,16 @@ routed estimates before the ECO. Its clock tree stage read, on estimated
 wires at SS, clk_core insertion 355.4 ps at most and skew within clk_d4
 86.8 ps, every other figure within its limit, and every figure at FF
 within its limit; the estimates of the first form had read 72 to 80 ps
-above its routed insertion. The clock report on the second route's
-extracted parasitics was not run.
+above its routed insertion. On the second route's extracted parasitics
+(``scripts/clock_report.sh``), ps at SS: insertion clk_core 262.5 (mean
+243.2), clk_d2 251.9, clk_d4 349.5 (255.4), clk_fab 330.6; skew within
+clk_core 51.1, clk_d2 37.4, clk_d4 155.1 (FF 125.5); crossing skew clk_d2
+to clk_core 38.3, clk_core to clk_d2 -25.3, clk_core to clk_d4 63.8,
+clk_d4 to clk_core -96.6 (means -5.7, -7.2, 3.7, -33.6). The moved tap did
+not cure the bank: its stage-tap leaves (``u_bank.stage_tap[3]`` and
+others) still arrive about 100 ps after the other clk_d4 leaves, so the
+cause lies below the tap and is not yet found; the clock tree stage's
+estimates do not show it.
 
 Not checked here: the H-tree database has not been through the ECO or
 signed off. The trunk and H-tree nets carry the M5 and M6 rule, but the
