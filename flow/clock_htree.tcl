@@ -13,6 +13,11 @@
 #   divided, free:   tap, divider gate, divided leaf buffer, leaf tree
 #   divided, gated:  tap, divider gate, functional gate, leaf tree
 # the tree builder then builds only the leaf trees, each inside one region.
+# a region whose centre a macro covers is two parts, the loads west and east
+# of that macro's centre, each with a tap of its own: with one tap on the
+# macro's far side, the wires to the registers in the channel between the two
+# bank memories went round the memory (31 fF, about 165 um, on one stage-tap
+# leaf at global route), and those leaves came about 100 ps late once routed.
 # sourced by cts.tcl, which has loaded the placed database and the SDC.
 
 set htree_columns 4
@@ -22,8 +27,14 @@ set htree_stage_buffer BUFx4f_ASAP7_75t_SL
 # cells of the first stage by their number of loads: a divider gate below a
 # unit's many functional gates (the classifier's 64 table rows) drives them
 # all from the tap
-set htree_gate_sizes {6 ICGx2_ASAP7_75t_SL 20 ICGx4_ASAP7_75t_SL 1000000 ICGx8DC_ASAP7_75t_SL}
-set htree_buffer_sizes {6 BUFx4f_ASAP7_75t_SL 20 BUFx8_ASAP7_75t_SL 1000000 BUFx12f_ASAP7_75t_SL}
+# (an ICGx4 below 13 second-stage cells slewed at 67 ps at global route)
+set htree_gate_sizes {4 ICGx2_ASAP7_75t_SL 8 ICGx4_ASAP7_75t_SL 1000000 ICGx8DC_ASAP7_75t_SL}
+set htree_buffer_sizes {4 BUFx4f_ASAP7_75t_SL 8 BUFx8_ASAP7_75t_SL 1000000 BUFx12f_ASAP7_75t_SL}
+# cells of the second stage by their reach, the farthest load in um, since
+# each drives the wire from its tap to its leaf tree: an ICGx2 with a root
+# buffer 30 um away slewed at 74 ps at global route
+set htree_reach_gates {10 ICGx2_ASAP7_75t_SL 25 ICGx4_ASAP7_75t_SL 1000000 ICGx8DC_ASAP7_75t_SL}
+set htree_reach_buffers {10 BUFx4f_ASAP7_75t_SL 25 BUFx8_ASAP7_75t_SL 1000000 BUFx12f_ASAP7_75t_SL}
 # trunk buffers at most this far apart (um)
 set htree_trunk_step 50.0
 # a gate is cloned for a region only for this many loads; fewer go to the
@@ -60,6 +71,51 @@ proc htree_region_centre {region} {
                  [expr {$htree_y0 + ($j + 0.5) * $htree_h / $htree_rows}]]
 }
 
+# the macro, with its halo, that covers a point, or ""
+set htree_macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend htree_macros $inst }
+}
+proc htree_covering_macro {x y} {
+    global macro_halo htree_macros
+    foreach inst $htree_macros {
+        set box [$inst getBBox]
+        if {$x <= [htree_um [$box xMin]] - $macro_halo - 1.0 || $x >= [htree_um [$box xMax]] + $macro_halo + 1.0} continue
+        if {$y <= [htree_um [$box yMin]] - $macro_halo - 1.0 || $y >= [htree_um [$box yMax]] + $macro_halo + 1.0} continue
+        return $inst
+    }
+    return ""
+}
+
+# the part of a region that holds a point: the region's number, or where a
+# macro covers the region's centre, the number and w or e for the side of
+# that macro's centre
+proc htree_part_of_point {x y} {
+    set region [htree_region_of_point $x $y]
+    set macro [htree_covering_macro {*}[htree_region_centre $region]]
+    if {$macro eq ""} { return $region }
+    set box [$macro getBBox]
+    set middle [htree_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    return [expr {$x < $middle ? "${region}w" : "${region}e"}]
+}
+
+proc htree_part_region {part} { return [regsub {[we]$} $part {}] }
+
+# a point of a part: its region's centre, or for a side of a covering macro
+# the free point next to that side at the centre's height
+proc htree_part_centre {part} {
+    global macro_halo
+    lassign [htree_region_centre [htree_part_region $part]] x y
+    if {![regexp {([we])$} $part -> side]} { return [list $x $y] }
+    set box [[htree_covering_macro $x $y] getBBox]
+    if {$side eq "w"} {
+        set x [expr {[htree_um [$box xMin]] - $macro_halo - 2.0}]
+    } else {
+        set x [expr {[htree_um [$box xMax]] + $macro_halo + 2.0}]
+    }
+    return [htree_free_point $x $y]
+}
+
 proc htree_inst_point {inst} {
     set box [$inst getBBox]
     return [list [htree_um [expr {([$box xMin] + [$box xMax]) / 2}]] [htree_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
@@ -67,11 +123,10 @@ proc htree_inst_point {inst} {
 
 # a point for a new cell: inside the core and outside every macro and its halo
 proc htree_free_point {x y} {
-    global htree_x0 htree_y0 htree_w htree_h macro_halo
+    global htree_x0 htree_y0 htree_w htree_h macro_halo htree_macros
     set x [expr {max($htree_x0 + 1.0, min($htree_x0 + $htree_w - 3.0, $x))}]
     set y [expr {max($htree_y0 + 1.0, min($htree_y0 + $htree_h - 2.0, $y))}]
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
+    foreach inst $htree_macros {
         set box [$inst getBBox]
         set xl [expr {[htree_um [$box xMin]] - $macro_halo - 1.0}]
         set xh [expr {[htree_um [$box xMax]] + $macro_halo + 1.0}]
@@ -115,6 +170,22 @@ proc htree_size {inst sizes} {
 }
 
 # divider gates: named by the generated clocks of the SDC
+# a second-stage cell sized by the Manhattan distance to its farthest load
+proc htree_size_reach {inst} {
+    global htree_reach_gates htree_reach_buffers
+    set gate [htree_is_gate $inst]
+    lassign [htree_inst_point $inst] x y
+    set reach 0.0
+    foreach iterm [htree_loads [[$inst findITerm [expr {$gate ? "GCLK" : "Y"}]] getNet]] {
+        lassign [htree_inst_point [$iterm getInst]] lx ly
+        set reach [expr {max($reach, abs($lx - $x) + abs($ly - $y))}]
+    }
+    foreach {most master} [expr {$gate ? $htree_reach_gates : $htree_reach_buffers}] {
+        if {$reach <= $most} break
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+}
+
 proc htree_is_divider {inst} { string match u_div_* [$inst getName] }
 
 proc htree_is_gate {inst} { string match ICG* [[$inst getMaster] getName] }
@@ -128,11 +199,11 @@ proc htree_loads {net} {
     return $loads
 }
 
-# region of a load: a gate's assigned region, otherwise where the cell stands
+# region part of a load: a gate's assigned part, otherwise where the cell stands
 proc htree_load_region {iterm} {
     set inst [$iterm getInst]
     if {[info exists ::htree_gate_region([$inst getName])]} { return $::htree_gate_region([$inst getName]) }
-    return [htree_region_of_point {*}[htree_inst_point $inst]]
+    return [htree_part_of_point {*}[htree_inst_point $inst]]
 }
 
 # clones a gate per region of its loads. children first, so that a divider
@@ -151,15 +222,17 @@ proc htree_split_gate {gate} {
         dict lappend groups [htree_load_region $iterm] $iterm
     }
     if {![dict size $groups]} {
-        set ::htree_gate_region([$gate getName]) [htree_region_of_point {*}[htree_inst_point $gate]]
+        set ::htree_gate_region([$gate getName]) [htree_part_of_point {*}[htree_inst_point $gate]]
         return [list $gate]
     }
     # small groups join the nearest large group, by the distance from each load
     # to the centre of that group's region
     # a divider gate gets a clone in every region that it reaches, so that no
     # functional gate hangs on a divider gate of another region
+    # so does a functional gate on each side of a macro in a split region,
+    # since its loads would otherwise reach round the macro
     set least [expr {[htree_is_divider $gate] ? 1 : $htree_min_loads}]
-    set large [dict filter $groups script {region loads} {expr {[llength $loads] >= $least}}]
+    set large [dict filter $groups script {region loads} {expr {[llength $loads] >= $least || [regexp {[we]$} $region]}}]
     if {![dict size $large]} {
         set most ""
         dict for {region loads} $groups {
@@ -175,7 +248,7 @@ proc htree_split_gate {gate} {
                 set best ""
                 set best_distance 1e18
                 foreach target [dict keys $large] {
-                    lassign [htree_region_centre $target] cx cy
+                    lassign [htree_part_centre $target] cx cy
                     set distance [expr {abs($cx - $x) + abs($cy - $y)}]
                     if {$distance < $best_distance} { set best $target; set best_distance $distance }
                 }
@@ -214,7 +287,7 @@ proc htree_split_gate {gate} {
             set inst $gate
             set first 0
         } else {
-            set inst [htree_new_cell [[$gate getMaster] getName] "[$gate getName]$suffix" {*}[htree_region_centre $region]]
+            set inst [htree_new_cell [[$gate getMaster] getName] "[$gate getName]$suffix" {*}[htree_part_centre $region]]
             foreach iterm [$gate getITerms] {
                 set pin [[$iterm getMTerm] getName]
                 if {$pin in {CLK GCLK} || [$iterm getNet] eq "NULL"} continue
@@ -272,16 +345,16 @@ set htree_leaf_nets {}
 # the tap point of each second-stage cell, which the tree builder moves to its
 # sinks' centre and which is put back afterwards
 set htree_stage_point [dict create]
-set htree_regions [lsort -integer [dict keys $htree_tap_loads]]
+set htree_regions [lsort -dictionary [dict keys $htree_tap_loads]]
 # a tap stands at its region's centre, or, where a macro covers the centre,
 # at the free point nearest the centre of the region's loads: the tap of the
 # region that holds most of the first bank memory had gone to the memory's
 # far edge, 48 um from the registers on its other side, and those leaves
 # came 100 ps late once routed
 proc htree_tap_point {region entries} {
-    lassign [htree_region_centre $region] cx cy
+    lassign [htree_part_centre $region] cx cy
     lassign [htree_free_point $cx $cy] fx fy
-    if {$fx == $cx && $fy == $cy} { return [list $cx $cy] }
+    if {[regexp {^[0-9]+$} $region] && $fx == $cx && $fy == $cy} { return [list $cx $cy] }
     set sx 0.0
     set sy 0.0
     set count 0
@@ -368,7 +441,7 @@ foreach region $htree_regions {
         }
         htree_size $stage $htree_buffer_sizes
     }
-    dict set htree_taps $region $tap
+    dict lappend htree_taps [htree_part_region $region] $tap
 }
 
 # clk_fab: its tree starts behind the shift-mode clock mux, as in the stock tree
@@ -388,7 +461,7 @@ proc htree_branch {x y dx dy columns rows first_region} {
     global htree_columns htree_buffer htree_branch_count htree_trunk_nets htree_taps
     if {$columns == 1 && $rows == 1} {
         if {[dict exists $htree_taps $first_region]} { return [dict get $htree_taps $first_region] }
-        return ""
+        return {}
     }
     if {$columns >= $rows && $columns > 1} {
         set half [expr {$columns / 2}]
@@ -400,8 +473,8 @@ proc htree_branch {x y dx dy columns rows first_region} {
                            [htree_branch $x [expr {$y + $dy / 2}] $dx [expr {$dy / 2}] $columns $half \
                                 [expr {$first_region + $half * $htree_columns}]]]
     }
-    set children [lmap child $children {expr {$child eq "" ? [continue] : $child}}]
-    if {![llength $children]} { return "" }
+    set children [concat {*}$children]
+    if {![llength $children]} { return {} }
     set name htree_branch_$htree_branch_count
     incr htree_branch_count
     set inst [htree_new_cell $htree_buffer $name $x $y]
@@ -409,7 +482,7 @@ proc htree_branch {x y dx dy columns rows first_region} {
     [$inst findITerm Y] connect $net
     foreach child $children { [$child findITerm A] connect $net }
     lappend htree_trunk_nets $net
-    return $inst
+    return [list $inst]
 }
 set htree_centre_x [expr {$htree_x0 + $htree_w / 2}]
 set htree_centre_y [expr {$htree_y0 + $htree_h / 2}]
@@ -441,7 +514,7 @@ for {set k 0} {$k < $htree_trunk_buffers} {incr k} {
     [$inst findITerm Y] connect $htree_previous_net
     lappend htree_trunk_nets $htree_previous_net
 }
-[$htree_top findITerm A] connect $htree_previous_net
+[[lindex $htree_top 0] findITerm A] connect $htree_previous_net
 
 # the trunk and the H-tree run on M5 and M6 with double spacing. the rule
 # names every routing layer, the others at their own spacing: with M5 and M6
@@ -460,7 +533,7 @@ foreach net $htree_trunk_nets { $net setNonDefaultRule $htree_ndr }
 
 # the new cells onto legal sites before the leaf trees are built
 detailed_placement
-puts [format "clock tree: %d regions with taps, %d gate clones, %d H-tree branch buffers, %d trunk buffers, %d leaf nets" \
+puts [format "clock tree: %d region parts with taps, %d gate clones, %d H-tree branch buffers, %d trunk buffers, %d leaf nets" \
           [llength $htree_regions] $htree_clone_count $htree_branch_count $htree_trunk_buffers [llength $htree_leaf_nets]]
 
 # leaf trees
@@ -470,11 +543,10 @@ clock_tree_synthesis -clk_nets [join [lmap net $htree_leaf_nets {$net getName}] 
 repair_clock_nets
 
 # the second stage back at its taps, each cell now driving the wire to its
-# leaf tree's root buffer; the functional gates are sized for it on SLVT like
-# the first stage
+# leaf tree's root buffer, and sized for that wire's length on SLVT
 dict for {name point} $htree_stage_point {
     set inst [$block findInst $name]
     $inst setLocation [htree_dbu [lindex $point 0]] [htree_dbu [lindex $point 1]]
-    if {[htree_is_gate $inst]} { htree_size $inst $htree_gate_sizes }
+    htree_size_reach $inst
 }
 detailed_placement

@@ -64,6 +64,7 @@ if {[info exists ::env(CTS_FROM_TREE)] && $::env(CTS_FROM_TREE)} {
         source $::env(FLOW_DIR)/clock_moves.tcl
         source $::env(FLOW_DIR)/clock_leaves.tcl
         estimate_parasitics -placement
+        file mkdir $build/reports
         set file [open $build/reports/4_1_cts_tree.txt w]
         puts $file $leaf_summary
         if {$crossing_evening} {
