@@ -153,3 +153,69 @@ estimates do not show it.
 Not checked here: the H-tree database has not been through the ECO or
 signed off. The trunk and H-tree nets carry the M5 and M6 rule, but the
 router is not held to those layers for them.
+
+Third route: a tap on each side of a covering macro
+---------------------------------------------------
+
+``scripts/clock_leaves.tcl`` (per-leaf mean arrival at SS) on the clock
+tree stage database of the second form, with the parasitics of a fresh
+global route (``GR=1``), showed the late leaves before routing: clk_d4
+leaves from 334.1 to 456.6 ps, worst ``u_bank.stage_tap[2].tap_clk`` at
++74.5 ps on the mean. That leaf's gate stood at its tap on the west side
+of the first bank memory (x 71.8 um), its registers in the channel between
+the two bank memories (x 111 to 118 um). The global route's guides for the
+net run south along the memory's west edge to y 84 um, east below the
+memory and north again at x 118 um: 31.4 fF of wire, about 165 um, against
+8.5 fF for a 46 um trunk net. Its two leaf buffers saw a 192 ps slew. The
+region's registers lie on both sides of the memory, so the free point
+nearest their centre still fell on the far side for the channel's
+registers. A second group, ICGx2 second-stage gates driving 13 to 19 fF of
+wire to their leaf trees, was 40 to 60 ps late.
+
+Changes (``flow/clock_htree.tcl``):
+
+* a region whose centre a macro covers is two parts, the loads west and
+  east of that macro's centre, each with a tap at the free point nearest
+  its loads' centre; the H-tree branch above drives both taps (20 taps in
+  all, 4 regions split: both bank memories and two RLS memories);
+* a functional gate is cloned on each side of such a macro whatever its
+  load count there, so no leaf reaches round a macro;
+* second-stage cells are sized by their reach (the farthest load):
+  ICGx2 or BUFx4f up to 10 um, ICGx4 or BUFx8 up to 25 um, ICGx8DC or
+  BUFx12f beyond; first-stage cells by their loads at 4 and 8 (were 6 and
+  20).
+
+On the new clock tree stage database with global-route parasitics the
+clk_d4 leaves spread from 330.0 to 401.9 ps (worst leaf +42.0 ps), and on
+the routing stage's own global route (``5_1_global_route``) from 328.7 to
+383.1 ps (worst +24.2 ps), clk_core from 329.9 to 382.1 ps.
+
+Detailed routing ended with 0 violations and 887,992 um of wire; setup
++0.03 ps on routed estimates before the ECO. ``scripts/clock_report.sh`` on
+``5_route`` with its extracted parasitics, ps (excerpt of
+``clock_htree_route3.txt`` in this folder):
+
+.. code-block:: text
+
+                                SS                       FF
+   insertion max (mean)
+     clk_core                   268.3 (237.5)            173.8 (152.7)
+     clk_d2                     247.8 (237.2)            156.4 (151.3)
+     clk_d4                     288.4 (244.5)            184.8 (156.0)
+     clk_d4 macros              253.6 (225.8)            172.7 (146.5)
+     clk_fab                    332.5 (331.1)            186.3 (184.8)
+   skew within the domain, after credit (setup / hold)
+     clk_core                   -60.2 / 62.2             -37.0 / 36.8
+     clk_d2                     -27.6 / 40.8             -18.5 / 22.7
+     clk_d4                     -65.0 / 45.8             -39.3 / 52.3
+   crossing skew after credit (mean difference)
+     clk_d2 to clk_core         -44.1 (-16.3)            -23.7 (-8.4)
+     clk_core to clk_d2         -41.2 (-10.2)            -26.4 (-7.4)
+     clk_core to clk_d4          59.4 (5.2)               36.1 (2.9)
+     clk_d4 to clk_core         -56.8 (-13.2)            -36.8 (-6.9)
+
+Every clock figure meets its limit at SS and FF on this routed database
+(RESULT: PASS in both sessions). Still to run on it: the ECO rounds and
+sign-off. The ECO's clock step found seven divider-gate nets over the
+55 ps pin-slew mark at TT (56.0 to 82.2 ps), which it leaves, since their
+drivers are clock gates.
