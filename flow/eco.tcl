@@ -41,6 +41,7 @@ set eco_hold_margin_ps [eco_env ECO_HOLD_MARGIN 8.0]
 set eco_setup_margin_ps 10.0
 set eco_port_target_ps 20.0
 set eco_load_buffer BUFx4f_ASAP7_75t_SL
+set eco_largest_gate ICGx8DC_ASAP7_75t_SL
 set eco_ladder {
     {}
     {HB1xp67_ASAP7_75t_L}
@@ -87,8 +88,12 @@ proc eco_split {driver_name groups} {
     set block [ord::get_db_block]
     set driver [$block findInst $driver_name]
     if {$driver eq "NULL"} { error "no clock driver $driver_name" }
-    set input [[$driver findITerm A] getNet]
-    set output [$driver findITerm Y]
+    # every input of the driver, a clock gate's enables too, and its output
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [[$iterm getMTerm] getName] [$iterm getNet] }
+    }
+    set output [$driver getFirstOutput]
     set net [$output getNet]
     set index 0
     foreach group $groups {
@@ -102,8 +107,8 @@ proc eco_split {driver_name groups} {
             set new_net [odb::dbNet_create $block [$net getName]_$suffix]
             if {$inst eq "NULL" || $new_net eq "NULL"} { error "clone ${driver_name}_$suffix exists already" }
             $new_net setSigType CLOCK
-            [$inst findITerm A] connect $input
-            [$inst findITerm Y] connect $new_net
+            foreach {pin input} $inputs { [$inst findITerm $pin] connect $input }
+            [$inst findITerm [[$output getMTerm] getName]] connect $new_net
             foreach pin $pins {
                 set iterm [eco_iterm $pin]
                 $iterm disconnect
@@ -257,7 +262,17 @@ switch $eco_step {
             set driver [$net getFirstOutput]
             if {$driver eq "NULL"} { puts "clock ECO: $name has no driver, left"; continue }
             set master [[$driver getInst] getMaster]
-            if {![regexp {^(BUF|HB)} [$master getName]]} {
+            # a clock gate under its largest size is sized up to it (on the
+            # H-tree, divider gates below second-stage cells and a memory
+            # reached 56 to 82 ps at TT after the route); at its largest size
+            # it is split like a buffer
+            if {[string match ICG* [$master getName]] && [$master getName] ne $eco_largest_gate} {
+                puts [format "clock ECO: %s at %.1f ps, driver %s sized to %s" $name $slew [$master getName] $eco_largest_gate]
+                puts $out [format "# %s at %.1f ps, driven by %s" $name $slew [$master getName]]
+                puts $out [list eco_swap [[$driver getInst] getName] $eco_largest_gate]
+                continue
+            }
+            if {![regexp {^(BUF|HB)} [$master getName]] && [$master getName] ne $eco_largest_gate} {
                 puts [format "clock ECO: %s at %.1f ps is driven by %s, left" $name $slew [$master getName]]
                 puts $out [format "# left: %s %.1f ps, driven by %s" $name $slew [$master getName]]
                 continue
