@@ -21,20 +21,7 @@ set leaf_late_buffer BUFx16f_ASAP7_75t_SL
 set fab_pad_cell HB4xp67_ASAP7_75t_L
 set fab_pad_limit 8
 
-# the net below a register's second-stage cell: up the tree through the
-# tree builder's buffers to a net driven by a gate or an H-tree cell
-proc leaf_top {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    while {1} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} { return $net }
-        set above [$driver getInst]
-        if {[string match ICG* [[$above getMaster] getName]] || [string match htree_* [$above getName]]} { return $net }
-        set input [$above findITerm A]
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return $net }
-        set net [$input getNet]
-    }
-}
+# leaf_top (flow/clock_moves.tcl) names each register's leaf
 
 # the clocks that reach a register's clock pin at SS, from the timer
 proc leaf_clocks {pin} {

@@ -1,4 +1,4 @@
-# clock moves shared by the port and crossing evening
+# clock moves shared by the port, crossing and leaf evening
 
 # slow-corner clock arrival at a register's clock pin, in ps
 proc clock_pin_arrival {pin} {
@@ -77,4 +77,19 @@ proc delay_groups {groups targets cells stages tolerance prefix count_var} {
         set pending $still
     }
     return $chosen
+}
+
+# the net below a register's second-stage cell: up the tree through the
+# tree builder's buffers to a net driven by a gate or an H-tree cell
+proc leaf_top {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return $net }
+        set above [$driver getInst]
+        if {[string match ICG* [[$above getMaster] getName]] || [string match htree_* [$above getName]]} { return $net }
+        set input [$above findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return $net }
+        set net [$input getNet]
+    }
 }

@@ -26,18 +26,6 @@ if {[info exists ::env(CHECK_SPEF)]} { read_spef -corner $corner $::env(CHECK_SP
 } else { set_wire_rc -clock -layer M5; estimate_parasitics -placement }
 source $::env(FLOW_DIR)/clock_moves.tcl
 set block [ord::get_db_block]
-proc leaf_top {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    while {1} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} { return $net }
-        set above [$driver getInst]
-        if {[string match ICG* [[$above getMaster] getName]] || [string match htree_* [$above getName]]} { return $net }
-        set input [$above findITerm A]
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return $net }
-        set net [$input getNet]
-    }
-}
 sta::worst_slack_cmd max
 set want [expr {[info exists ::env(CLOCK)] ? $::env(CLOCK) : "clk_d4"}]
 set groups [dict create]
