@@ -154,7 +154,10 @@ proc htree_new_cell {master name x y} {
     return $inst
 }
 
+# a net takes its cell's name with _clk, since a netlist may not give an
+# instance and a net the same name
 proc htree_new_net {name} {
+    set name ${name}_clk
     set net [odb::dbNet_create [ord::get_db_block] $name]
     if {$net eq "NULL"} { error "clock tree: cannot create net $name" }
     $net setSigType CLOCK

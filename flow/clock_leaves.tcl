@@ -46,7 +46,8 @@ proc leaf_insert {net master name} {
     set block [ord::get_db_block]
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set below [odb::dbNet_create $block $name]
+    # the net is not named as its cell: a netlist may not give both one name
+    set below [odb::dbNet_create $block ${name}_clk]
     $below setSigType CLOCK
     foreach iterm $loads { $iterm disconnect; $iterm connect $below }
     [$inst findITerm A] connect $net

@@ -11,6 +11,7 @@ prepare_repair
 filler_placement $fill_cells
 global_connect
 check_placement
+check_net_names
 
 write_db $build/6_final.odb
 write_def $build/6_final.def

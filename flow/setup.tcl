@@ -45,9 +45,23 @@ proc find_macro {pattern} {
     return [lindex $found 0]
 }
 
+# a net that takes an instance's name makes the written netlist unreadable
+# (Verilog gives both one name space), so no stage is saved with one
+proc check_net_names {} {
+    set block [ord::get_db_block]
+    set clashes {}
+    foreach net [$block getNets] {
+        if {[$block findInst [$net getName]] ne "NULL"} { lappend clashes [$net getName] }
+    }
+    if {[llength $clashes]} {
+        error "[llength $clashes] nets take an instance's name: [lrange $clashes 0 9]"
+    }
+}
+
 proc save_stage {name} {
     global build
     global_connect
+    check_net_names
     write_db $build/$name.odb
 }
 
