@@ -214,8 +214,81 @@ Detailed routing ended with 0 violations and 887,992 um of wire; setup
      clk_core to clk_d4          59.4 (5.2)               36.1 (2.9)
      clk_d4 to clk_core         -56.8 (-13.2)            -36.8 (-6.9)
 
-Every clock figure meets its limit at SS and FF on this routed database
-(RESULT: PASS in both sessions). Still to run on it: the ECO rounds and
+Every clock figure met its limit at SS and FF on this routed database
+(RESULT: PASS in both sessions), but the report read it without the
+parasitics of the tree's own nets and is void (fourth route, below). Still to run on it: the ECO rounds and
 sign-off. The ECO's clock step found seven divider-gate nets over the
 55 ps pin-slew mark at TT (56.0 to 82.2 ps), which it leaves, since their
 drivers are clock gates.
+
+Fourth route: the tree's nets with their parasitics
+---------------------------------------------------
+
+The third route's figures above are not valid. In that database every
+trunk, branch, tap and second-stage net of the H-tree, and the leaf delay
+and clk_fab pad nets, had the name of the cell that drives it. Sign-off's
+parasitics check on its final database named 118 such nets (``htree_tap_0``,
+``htree_core_0``, ``htree_trunk_*`` and others) as having no or partial
+parasitics, and Verilator refused its netlist ("Instance has the same name
+as variable"). ``scripts/clock_report.sh`` read the same SPEF and, having
+no check on it, timed those nets as bare pins: every clock but clk_fab,
+whose path does not run through them, read about 95 ps early. The same
+holds for the first and second routes' figures, and for the 72 to 80 ps
+by which the clock tree stage's estimates had read above them.
+
+Changes: the tree's nets take the cell's name with ``_clk``
+(``flow/clock_htree.tcl``, ``flow/clock_leaves.tcl``); every saved stage
+and the final database stop on a net that shares an instance's name
+(``check_net_names`` in ``flow/setup.tcl``, seen to stop on a floorplan
+database given one such net); the clock report stops when a net with
+loads has no parasitics in its SPEF (seen to stop on this route's SPEF
+with the parasitics of ``htree_tap_9_clk`` taken out, and to pass on the
+whole file).
+
+The whole flow ran again from synthesis in ``build/sic`` with the H-tree:
+global route without overflow, detailed routing 0 violations, 885,991 um
+of wire, setup -0.24 ps and hold -58.9 ps on routed estimates before the
+ECO. ``scripts/clock_report.sh`` on ``5_route`` with its extracted
+parasitics, ps (``clock_htree_route4.txt`` in this folder):
+
+.. code-block:: text
+
+                                SS                       FF
+   insertion max (mean)
+     clk_core                   378.6 (332.9)  FAIL      258.0 (226.3)
+     clk_d2                     339.7 (328.8)            227.2 (222.0)
+     clk_d4                     379.0 (344.2)            260.0 (232.2)
+     clk_d4 macros              350.5 (331.2)            245.4 (228.4)
+     clk_fab                    339.2 (337.8)            189.3 (187.7)
+   skew within the domain, after credit (setup / hold)
+     clk_core                   -65.1 / 80.6   FAIL      -43.1 / 49.8
+     clk_d2                     -27.2 / 40.9             -18.0 / 22.8
+     clk_d4                     -74.6 / 60.6             -47.2 / 36.3
+   crossing skew after credit (mean difference)
+     clk_d2 to clk_core          46.9 (-13.5)             29.4 (-5.9)
+     clk_core to clk_d2         -48.3 (-16.6)            -31.5 (-12.0)
+     clk_core to clk_d4         -65.6 (8.7)              -46.3 (4.1)
+     clk_d4 to clk_core         -73.0 (-14.5)            -51.3 (-8.3)
+
+Against the stock tree after its ECO (runs/eco.rst: clk_core insertion
+369.6 ps, clk_d4 507.1 ps, skew within clk_core 128.7 and clk_d4 137.2 ps,
+clk_core to clk_d4 158.2 ps), every crossing and every skew but the hold
+side of clk_core meets its limit, and clk_d4's insertion falls by 128 ps.
+The clk_core insertion misses its 350 ps target by 28.6 ps at SS, and its
+hold-side skew its 80 ps limit by 0.6 ps, on ``u_kernel.sum_high_1_q[1]``
+to ``est_data[1]``.
+
+Where the insertion goes (``scripts/clock_leaves.tcl`` with
+``CLOCK=clk_core``, latest register ``est_index[0]`` at 349.3 ps on the
+launch side): the port 4.4 ps, four trunk buffers 76.3 ps, four H-tree
+levels 120.2 ps, the tap 22.5 ps, the core stage cell 31.1 ps, the
+functional gate 23.6 ps, two levels of the tree builder's leaf tree
+57.0 ps and the last wire 14.2 ps: thirteen stages of 20 to 36 ps each,
+BUFx12f on the trunk and branches. The depth, not a long wire, sets it.
+The latest leaf (``u_kernel.est_clk``, +33.1 ps on the clock's mean)
+spreads 25 registers over 59 um from its gate. What would shorten it,
+none of it run yet: fewer and larger trunk stages on the spaced M5 and M6
+wires (the trunk nets carry 5.7 to 12.8 fF each, well within what one
+BUFx12f drives), the tap driving the functional gates directly in place
+of the core stage cell, and a leaf tree of one level where a gate drives
+few registers.

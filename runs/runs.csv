@@ -31,4 +31,5 @@ run,netlist,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 30,present RTL with scan chains,clock tree (placed trunk and H-tree with regional gates),0.3,0,-177.1,,,20141.5,clock_htree.rst
 31,present RTL with scan chains,routing (H-tree first form; 3 rect-only violations on one H-tree net),-0.5,-0.7,-194.2,0,3,20486.0,clock_htree.rst
 32,present RTL with scan chains,routing (H-tree with taps at their registers and spacing rule),-0.2,-0.2,-176.4,0,0,20494.2,clock_htree.rst
-33,present RTL with scan chains,routing (H-tree with a tap on each side of a covering macro; clock report PASS at SS and FF on extracted parasitics),0.0,0,-139.2,0,0,20502.7,clock_htree.rst
+33,present RTL with scan chains,routing (H-tree with a tap on each side of a covering macro; its clock report PASS was read without the parasitics of 118 tree nets and is void: see row 34),0.0,0,-139.2,0,0,20502.7,clock_htree.rst
+34,present RTL with scan chains,routing (H-tree; tree nets named apart from their cells; clock report FAIL at SS: clk_core insertion 378.6 ps and hold-side skew 80.6 ps),-0.2,-0.2,-58.9,0,0,20501.7,clock_htree.rst

@@ -43,6 +43,47 @@ if {$spef_file eq ""} {
 } else {
     read_spef -corner $corner $spef_file
     set parasitics "SPEF $spef_file"
+    # a net that the SPEF leaves out times as a bare wire, so any driver of
+    # loads without parasitics stops the report (drivers of no load, such as
+    # the tree builder's dummy loads and unread ports, are left)
+    set annotation [sta::with_output_to_variable text { report_parasitic_annotation -report_unannotated }]
+    # two sections, unannotated and partially unannotated drivers, each a
+    # count and then one driver a line
+    set names {}
+    set sections 0
+    set expected 0
+    foreach line [split [string trim $text] \n] {
+        if {[regexp {^Found ([0-9]+) (unannotated|partially unannotated) drivers\.$} $line -> count]} {
+            if {[llength $names] != $expected} { error "parasitic annotation report: [llength $names] drivers listed, $expected counted" }
+            incr expected $count
+            incr sections
+        } elseif {[regexp {^ (\S+)$} $line -> name]} {
+            lappend names $name
+        } else {
+            error "cannot parse the parasitic annotation report line: $line"
+        }
+    }
+    if {$sections != 2 || [llength $names] != $expected} {
+        error "parasitic annotation report: $sections sections, [llength $names] drivers listed, $expected counted"
+    }
+    set missing {}
+    foreach name $names {
+        set pins [get_pins -quiet $name]
+        if {[llength $pins]} {
+            set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+        } elseif {[llength [get_ports -quiet $name]]} {
+            set net [[ord::get_db_block] findNet $name]
+        } else {
+            error "unannotated driver $name is neither a pin nor a port"
+        }
+        if {$net eq "NULL"} continue
+        set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+        foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "OUTPUT"} { incr loads } }
+        if {$loads} { lappend missing [$net getName] }
+    }
+    if {[llength $missing]} {
+        error "[llength $missing] nets with loads have no parasitics in $spef_file: [lrange $missing 0 9]"
+    }
 }
 
 # a database without a tree would give figures for ideal wiring, so a clock
