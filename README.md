@@ -122,12 +122,18 @@ Every miss stands in `signoff/pending` with its figure: crossing skew on the clk
 insertion delay, skew within the clk_core and clk_d4 domains, and the
 hand-placed trunk and H-tree. The clock tree stage builds the plan's trunk,
 H-tree and regional divider and functional gates with `make CLOCK_TREE=htree`
-(runs/clock_htree.rst). Routed and extracted, it meets the insertion
-limits and the clk_d2 and clk_core to clk_d4 crossings, but not the skew
-within clk_d4 (155.1 ps) nor clk_d4 to clk_core (-96.6 ps), set by the
-bank's stage-tap leaves, about 100 ps late for a cause not yet found; it
-has not been through the ECO or signed off, so the default stays the stock
-tree of the signed-off database. Known weaknesses of the flow (runs/eco.rst):
+(runs/clock_htree.rst). Its earlier routed clock figures were read
+without the parasitics of the tree's own nets, which shared their cells'
+names, and are void; the nets are now named apart, every stage stops on
+such a name, and the clock report stops on a net without parasitics.
+Rebuilt from synthesis and routed (0 violations), with extracted
+parasitics at SS it meets every crossing (worst -73.0 ps, clk_d4 to
+clk_core) and the skew within clk_d2 and clk_d4, and brings clk_d4's
+insertion to 379.0 ps, but misses the clk_core insertion target (378.6 ps
+against 350) and the clk_core skew limit on its hold side (80.6 ps against
+80), set by the tree's depth of thirteen stages. It has not yet been
+through the ECO and sign-off, so the default stays the stock tree of the
+signed-off database. Known weaknesses of the flow (runs/eco.rst):
 the hold stages before routing read the SDC before their parasitics and
 leave the registers behind clock gates untimed in shift mode, which the
 ECO's sessions make up for; ECO rounds A to E route every signal net
