@@ -211,18 +211,21 @@ foreach chain [dict get $chain_data chains] {
     for {set s 0} {$s < [llength $cuts] - 1} {incr s} {
         set segment [lrange $insts [lindex $cuts $s] [expr {[lindex $cuts [expr {$s + 1}]] - 1}]]
         set walked [reorder_segment $segment $x $y]
+        # no segment ends on a synchronizer's first stage: at the chain's end
+        # its output would reach a port, and before a lockup latch the
+        # latch's data pin, straight from a metastable node (sign-off's
+        # crossings check failed u_rst_d2.stage_1 feeding scan_lockup_1_2)
+        set position [expr {[llength $walked] - 1}]
+        while {$position > 0 && [reorder_is_first_stage [lindex $walked $position]]} {
+            set earlier [lindex $walked [expr {$position - 1}]]
+            lset walked [expr {$position - 1}] [lindex $walked $position]
+            lset walked $position $earlier
+            incr position -1
+        }
+        if {[reorder_is_first_stage [lindex $walked end]]} { error "scan reorder: chain $k segment $s has no legal last flop" }
         lappend order {*}$walked
         lassign [[lindex $walked end] getLocation] x y
     }
-    # a chain must not end on a synchronizer's first stage
-    set position [expr {[llength $order] - 1}]
-    while {$position > [lindex $cuts end-1] && [reorder_is_first_stage [lindex $order $position]]} {
-        set earlier [lindex $order [expr {$position - 1}]]
-        lset order [expr {$position - 1}] [lindex $order $position]
-        lset order $position $earlier
-        incr position -1
-    }
-    if {[reorder_is_first_stage [lindex $order end]]} { error "scan reorder: chain $k has no legal last flop" }
     if {[llength $order] != [llength $insts] || [llength [lsort -unique $order]] != [llength $insts]} {
         error "scan reorder: chain $k lost or repeated flops"
     }
