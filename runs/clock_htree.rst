@@ -292,3 +292,39 @@ wires (the trunk nets carry 5.7 to 12.8 fF each, well within what one
 BUFx12f drives), the tap driving the functional gates directly in place
 of the core stage cell, and a leaf tree of one level where a gate drives
 few registers.
+
+ECO and sign-off of the fourth route
+------------------------------------
+
+The fourth route went through the seven ECO rounds and finishing
+(``make CLOCK_TREE=htree finish``, ``FLOW_THREADS=4``, ``-j4``; routes at
+their pinned counts), 886,837 um of wire after round G.
+``scripts/clock_report.sh`` on ``6_final`` with its extracted parasitics,
+ps at SS (FF: RESULT PASS, every figure within its limit):
+
+.. code-block:: text
+
+   insertion max (mean)     clk_core 369.3 (328.8) FAIL, clk_d2 333.7, clk_d4 373.3 (338.5),
+                            clk_d4 macros 348.5, clk_fab 336.4
+   skew within the domain   clk_core -68.1 / 57.3, clk_d2 -27.4 / 40.8,
+                            clk_d4 -73.8 / 39.7 (setup / hold side, after credit)
+   crossing skew            clk_d2 to clk_core 46.4, clk_core to clk_d2 -45.1,
+                            clk_core to clk_d4 -64.4, clk_d4 to clk_core -74.4
+
+Only the clk_core insertion target is missed, by 19.3 ps; the skew within
+clk_core, 80.6 ps before the ECO, is 57.3 ps after it. The scan shift
+simulation (``scripts/scan_shift_sim.sh``) passes on the final netlist:
+eight chains of 1,322 to 1,332 bits, no mismatch.
+
+``signoff run signoff/sic.toml`` on that database (``build/signoff-ht``):
+every check finished so far passes but crossings. Worst slack, ps: func
+SS setup +10.3, hold +28.7; func FF setup +303.3, hold +12.0; shift SS
+setup +1306.0, hold +26.9; shift FF setup +1577.6, hold +12.0. Parasitics
+now pass, the tree's nets named apart. Crossings fails on the clk_d2
+reset synchronizer: its first stage ``u_rst_d2.stage_1`` ends the clk_d2
+segment of chain 1 and feeds the lockup latch ``scan_lockup_1_2`` as well
+as its second stage. The scan reorder moved a first stage only from a
+chain's end, not from the end of a segment before a lockup latch; it now
+does both (``flow/scan_reorder.tcl``). On this clock tree database the
+new order leaves no first stage before a lockup latch, and the old one
+left exactly this pair; the layout has not been run again with it.

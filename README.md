@@ -126,14 +126,18 @@ H-tree and regional divider and functional gates with `make CLOCK_TREE=htree`
 without the parasitics of the tree's own nets, which shared their cells'
 names, and are void; the nets are now named apart, every stage stops on
 such a name, and the clock report stops on a net without parasitics.
-Rebuilt from synthesis and routed (0 violations), with extracted
-parasitics at SS it meets every crossing (worst -73.0 ps, clk_d4 to
-clk_core) and the skew within clk_d2 and clk_d4, and brings clk_d4's
-insertion to 379.0 ps, but misses the clk_core insertion target (378.6 ps
-against 350) and the clk_core skew limit on its hold side (80.6 ps against
-80), set by the tree's depth of thirteen stages. It has not yet been
-through the ECO and sign-off, so the default stays the stock tree of the
-signed-off database. Known weaknesses of the flow (runs/eco.rst):
+Rebuilt from synthesis, routed (0 violations) and taken through the ECO
+rounds, its final database meets every crossing (worst -74.4 ps, clk_d4
+to clk_core), every skew limit and clk_d4's insertion target (373.3 ps)
+at SS, and misses only the clk_core insertion target (369.3 ps against
+350), set by the tree's depth of thirteen stages. Sign-off on it passed
+every check that had finished, setup +10.3 ps and hold +12.0 ps at worst,
+and failed crossings: the clk_d2 reset synchronizer's first stage ended a
+chain segment and fed a lockup latch. The scan reorder now keeps first
+stages from segment ends (shown on its clock tree database), but the
+layout has not been run again with it, so the default stays the stock
+tree of the signed-off database (runs/clock_htree.rst, layout in
+runs/htree_final.png). Known weaknesses of the flow (runs/eco.rst):
 the hold stages before routing read the SDC before their parasitics and
 leave the registers behind clock gates untimed in shift mode, which the
 ECO's sessions make up for; ECO rounds A to E route every signal net
