@@ -316,8 +316,12 @@ clk_core, 80.6 ps before the ECO, is 57.3 ps after it. The scan shift
 simulation (``scripts/scan_shift_sim.sh``) passes on the final netlist:
 eight chains of 1,322 to 1,332 bits, no mismatch.
 
-``signoff run signoff/sic.toml`` on that database (``build/signoff-ht``):
-every check finished so far passes but crossings. Worst slack, ps: func
+``signoff run signoff/sic.toml`` on that database (``build/signoff-ht``,
+without ``--record``): SIGNOFF FAIL, 27 checks passed, crossings and
+record failed; frozen, antenna, rebuilt, levels and faults do not apply.
+Record compares with the figures recorded for the stock tree's signed-off
+database, and only power differs beyond its margin: 34.09 mW against
+32.79 mW (wire 886,837 um, cell area 16,372 um2). Worst slack, ps: func
 SS setup +10.3, hold +28.7; func FF setup +303.3, hold +12.0; shift SS
 setup +1306.0, hold +26.9; shift FF setup +1577.6, hold +12.0. Parasitics
 now pass, the tree's nets named apart. Crossings fails on the clk_d2

@@ -130,10 +130,12 @@ Rebuilt from synthesis, routed (0 violations) and taken through the ECO
 rounds, its final database meets every crossing (worst -74.4 ps, clk_d4
 to clk_core), every skew limit and clk_d4's insertion target (373.3 ps)
 at SS, and misses only the clk_core insertion target (369.3 ps against
-350), set by the tree's depth of thirteen stages. Sign-off on it passed
-every check that had finished, setup +10.3 ps and hold +12.0 ps at worst,
-and failed crossings: the clk_d2 reset synchronizer's first stage ended a
-chain segment and fed a lockup latch. The scan reorder now keeps first
+350), set by the tree's depth of thirteen stages. Sign-off on it gave
+SIGNOFF FAIL: 27 checks passed (setup +10.3 ps and hold +12.0 ps at
+worst), and two failed: crossings, since the clk_d2 reset synchronizer's
+first stage ended a chain segment and fed a lockup latch, and record,
+since its power (34.09 mW) differs from the 32.79 mW recorded for the
+stock tree's database. The scan reorder now keeps first
 stages from segment ends (shown on its clock tree database), but the
 layout has not been run again with it, so the default stays the stock
 tree of the signed-off database (runs/clock_htree.rst, layout in
