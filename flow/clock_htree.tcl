@@ -35,6 +35,9 @@ set htree_buffer_sizes {4 BUFx4f_ASAP7_75t_SL 8 BUFx8_ASAP7_75t_SL 1000000 BUFx1
 # buffer 30 um away slewed at 74 ps at global route
 set htree_reach_gates {10 ICGx2_ASAP7_75t_SL 25 ICGx4_ASAP7_75t_SL 1000000 ICGx8DC_ASAP7_75t_SL}
 set htree_reach_buffers {10 BUFx4f_ASAP7_75t_SL 25 BUFx8_ASAP7_75t_SL 1000000 BUFx12f_ASAP7_75t_SL}
+# branch buffers of the H-tree drive two children (a level per direction) or,
+# with HTREE_FANOUT=4, the four tips of an H (both directions in one level)
+set htree_fanout [expr {[info exists ::env(HTREE_FANOUT)] ? $::env(HTREE_FANOUT) : 2}]
 # trunk buffers at most this far apart (um)
 set htree_trunk_step 50.0
 # a gate is cloned for a region only for this many loads; fewer go to the
@@ -461,12 +464,24 @@ foreach iterm [htree_loads [$block findNet clk_fab]] {
 set htree_branch_count 0
 set htree_trunk_nets {}
 proc htree_branch {x y dx dy columns rows first_region} {
-    global htree_columns htree_buffer htree_branch_count htree_trunk_nets htree_taps
+    global htree_columns htree_buffer htree_branch_count htree_trunk_nets htree_taps htree_fanout
     if {$columns == 1 && $rows == 1} {
         if {[dict exists $htree_taps $first_region]} { return [dict get $htree_taps $first_region] }
         return {}
     }
-    if {$columns >= $rows && $columns > 1} {
+    if {$htree_fanout == 4 && $columns > 1 && $rows > 1} {
+        # one buffer drives the four tips of an H: both directions at once
+        set hc [expr {$columns / 2}]
+        set hr [expr {$rows / 2}]
+        set children {}
+        foreach sy {-1 1} ry {0 1} {
+            foreach sx {-1 1} rx {0 1} {
+                lappend children [htree_branch [expr {$x + $sx * $dx / 2}] [expr {$y + $sy * $dy / 2}] \
+                                      [expr {$dx / 2}] [expr {$dy / 2}] $hc $hr \
+                                      [expr {$first_region + $rx * $hc + $ry * $hr * $htree_columns}]]
+            }
+        }
+    } elseif {$columns >= $rows && $columns > 1} {
         set half [expr {$columns / 2}]
         set children [list [htree_branch [expr {$x - $dx / 2}] $y [expr {$dx / 2}] $dy $half $rows $first_region] \
                            [htree_branch [expr {$x + $dx / 2}] $y [expr {$dx / 2}] $dy $half $rows [expr {$first_region + $half}]]]

@@ -332,3 +332,42 @@ chain's end, not from the end of a segment before a lockup latch; it now
 does both (``flow/scan_reorder.tcl``). On this clock tree database the
 new order leaves no first stage before a lockup latch, and the old one
 left exactly this pair; the layout has not been run again with it.
+
+Four-way H-tree at global route
+-------------------------------
+
+The fourth route's insertion breakdown gives the four binary H-tree levels
+120.2 ps, more than any other part of the clk_core path. A buffer at each
+centre of an H that drives the H's four tips (``HTREE_FANOUT=4`` in
+``flow/clock_htree.tcl``) needs two levels for the 4 x 4 regions in place of
+four, and 5 branch buffers in place of 15. It was built from the fourth
+route's placed database (``HTREE_FANOUT=4 make CLOCK_TREE=htree cts`` in a
+build folder of its own) and judged against the binary tree's clock tree
+database of the same placement with ``scripts/clock_leaves.tcl``
+(``GR=1 CLOCK=clk_core``), at SS on global-route parasitics, before hold
+repair and the ECO (``clock_htree_quad.txt`` in this folder):
+
+.. code-block:: text
+
+                         binary H-tree        four-way H-tree
+   clk_core registers    mean 349.9 ps        mean 345.8 ps
+                         max  374.6 ps        max  380.8 ps
+   H-tree levels         29.8 + 31.9 + 25.0   32.2 + 67.1 ps
+                         + 29.5 ps            (tip slew 56 to 61 ps)
+   tap                   25.3 ps              34.8 ps
+
+The two levels save 17 ps over the four, but each four-way buffer drives
+about 50 fF of spaced M5 and M6 wire, whose resistance (19.3 and
+11.9 ohm/um in the kit's RC table) slews the tips at about 60 ps; the
+second level and the taps lose most of the saving again. The mean falls by
+4.1 ps, and the maximum, set by the tree builder's leaf tree below one
+functional gate (136 registers of ``u_kernel.mac[0]``), rises by 6.2 ps.
+The four-way tree does not bring clk_core to its 350 ps target and was not
+taken further; the binary tree stays the default. The path from the
+southwest pin to the farthest tap is about 330 um of that wire, and the
+wire, not the number of buffers, sets the distribution's delay: the trunk's
+four stages (76.3 ps routed) could lose at most one buffer, and by the RC
+table a stronger buffer would do little against the wire's own resistance
+(neither run). Not tried: wider
+wires on M6 and M7, which only an extraction after detailed routing would
+show (the global router's estimate does not see wire width).
