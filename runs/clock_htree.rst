@@ -371,3 +371,26 @@ table a stronger buffer would do little against the wire's own resistance
 (neither run). Not tried: wider
 wires on M6 and M7, which only an extraction after detailed routing would
 show (the global router's estimate does not see wire width).
+
+Fifth route, with the scan reorder fix
+--------------------------------------
+
+The flow ran again from the clock tree stage in ``build/sic`` with the
+scan reorder that keeps synchronizer first stages from every segment end
+(``make CLOCK_TREE=htree finish``, ``FLOW_THREADS=4``, ``-j4``; routes at
+their pinned counts). The clock tree stage's database equals the fourth
+route's up to the reorder, which now puts ``u_rst_d2.stage_1`` inside its
+clk_d2 segment of chain 1 rather than before ``scan_lockup_1_2`` (the only
+difference between the two chain files). Global route without overflow;
+detailed routing 0 violations, 883,122 um of wire.
+
+ECO round A's route of its touched nets stopped on a pin without an
+access point (DRT-1231, ``u_div_d4_rx.enable`` SE pin, an untouched
+register), as in the fourth route, and every net was routed again. In
+round B the same stop came again, where the fourth route's round B had
+routed its touched nets alone, and the full route left 39 violations
+after its 64 iterations (11 shorts, 26 end-of-line and 2 spacing, all on
+M2 but one on M4), with 890,774 um of wire; each such round took 30 to
+60 minutes. The later rounds route every signal net again; rounds C to G,
+finishing and sign-off of this route had not run when this was written,
+so the H-tree's sign-off with the reorder fix is still open.

@@ -136,10 +136,16 @@ worst), and two failed: crossings, since the clk_d2 reset synchronizer's
 first stage ended a chain segment and fed a lockup latch, and record,
 since its power (34.09 mW) differs from the 32.79 mW recorded for the
 stock tree's database. The scan reorder now keeps first
-stages from segment ends (shown on its clock tree database), but the
-layout has not been run again with it, so the default stays the stock
-tree of the signed-off database (runs/clock_htree.rst, layout in
-runs/htree_final.png). Known weaknesses of the flow (runs/eco.rst):
+stages from segment ends. The layout run again with it routed with 0
+violations (883,122 um), but ECO round B's route fell back to routing
+every net and left 39 violations; its later rounds, finishing and
+sign-off have not run, so the default stays the stock tree of the
+signed-off database (runs/clock_htree.rst, layout of the fourth route in
+runs/htree_final.png). The clk_core insertion target is missed by three
+trees: the stock tree (369.6 ps), the binary H-tree (369.3 ps, the best)
+and a four-way H-tree (`HTREE_FANOUT=4`, 380.8 ps against the binary
+tree's 374.6 ps at global route); the wire from the southwest pin to the
+farthest tap limits it (runs/clock_htree.rst). Known weaknesses of the flow (runs/eco.rst):
 the hold stages before routing read the SDC before their parasitics and
 leave the registers behind clock gates untimed in shift mode, which the
 ECO's sessions make up for; ECO rounds A to E route every signal net
