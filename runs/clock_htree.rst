@@ -391,6 +391,11 @@ round B the same stop came again, where the fourth route's round B had
 routed its touched nets alone, and the full route left 39 violations
 after its 64 iterations (11 shorts, 26 end-of-line and 2 spacing, all on
 M2 but one on M4), with 890,774 um of wire; each such round took 30 to
-60 minutes. The later rounds route every signal net again; rounds C to G,
-finishing and sign-off of this route had not run when this was written,
-so the H-tree's sign-off with the reorder fix is still open.
+60 minutes. Round C stopped the same way, and its full route ended with
+1,003 violations after 64 iterations (553 shorts, 298 end-of-line, 68
+spacing, 84 cut; M2 to M6, most within 60 um of the core centre), many
+of them on the nets of round C's 37 load-splitting buffers
+(``eco_c_load*``). Every stop of the touched-net route in both runs was on
+a scan pin (SE or SI) of a register, a different one each time. Rounds D
+to G, finishing and sign-off of this route had not run when this was
+written, so the H-tree's sign-off with the reorder fix is still open.
