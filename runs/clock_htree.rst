@@ -396,6 +396,8 @@ M2 but one on M4), with 890,774 um of wire; each such round took 30 to
 spacing, 84 cut; M2 to M6, most within 60 um of the core centre), many
 of them on the nets of round C's 37 load-splitting buffers
 (``eco_c_load*``). Every stop of the touched-net route in both runs was on
-a scan pin (SE or SI) of a register, a different one each time. Rounds D
-to G, finishing and sign-off of this route had not run when this was
-written, so the H-tree's sign-off with the reorder fix is still open.
+a scan pin (SE or SI) of a register, a different one each time. Round D
+routed its 66 touched nets alone, and its detailed route cleared every
+violation: 0 left, 887,144 um of wire. Rounds E to G, finishing and
+sign-off of this route had not run when this was written, so the
+H-tree's sign-off with the reorder fix is still open.
