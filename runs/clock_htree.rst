@@ -398,6 +398,7 @@ of them on the nets of round C's 37 load-splitting buffers
 (``eco_c_load*``). Every stop of the touched-net route in both runs was on
 a scan pin (SE or SI) of a register, a different one each time. Round D
 routed its 66 touched nets alone, and its detailed route cleared every
-violation: 0 left, 887,144 um of wire. Rounds E to G, finishing and
+violation: 0 left, 887,144 um of wire. Round E routed its 84 touched
+nets alone: 0 violations, 885,026 um. Rounds F and G, finishing and
 sign-off of this route had not run when this was written, so the
 H-tree's sign-off with the reorder fix is still open.

@@ -139,8 +139,8 @@ stock tree's database. The scan reorder now keeps first
 stages from segment ends. The layout run again with it routed with 0
 violations (883,122 um), but ECO round B's route fell back to routing
 every net and left 39 violations, and round C's 1,003, which round D's
-route cleared (0 violations, 887,144 um); rounds E to G, finishing and
-sign-off have not run, so the default stays the stock tree of the
+route cleared (0 violations, 887,144 um; round E 0 at 885,026 um);
+rounds F and G, finishing and sign-off have not run, so the default stays the stock tree of the
 signed-off database (runs/clock_htree.rst, layout of the fourth route in
 runs/htree_final.png). The clk_core insertion target is missed by three
 trees: the stock tree (369.6 ps), the binary H-tree (369.3 ps, the best)
