@@ -1,7 +1,7 @@
 BUILD ?= build/sic
 TAPS ?=
 # clock tree style of the clock tree stage: stock or htree (flow/config.tcl)
-CLOCK_TREE ?= stock
+CLOCK_TREE ?= htree
 RTL_FILES ?= $(filter-out rtl/sic_clock_gate.v,$(wildcard rtl/*.v))
 FUNC_SDC := constraints/sic_func.sdc
 CONFIG := signoff/sic.toml

@@ -84,7 +84,7 @@ set delay_group_pins 4
 set cts_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : {}}]
 # stock: the tree builder's tree with divider gates moved to taps of it;
 # htree: the placed trunk, H-tree and regional gates of clock_htree.tcl
-set clock_tree_style [expr {[info exists ::env(CLOCK_TREE)] ? $::env(CLOCK_TREE) : "stock"}]
+set clock_tree_style [expr {[info exists ::env(CLOCK_TREE)] ? $::env(CLOCK_TREE) : "htree"}]
 # crossing registers evened leaf by leaf after the divider taps or the H-tree
 set crossing_evening [expr {[info exists ::env(CROSSING_EVENING)] ? $::env(CROSSING_EVENING) : 1}]
 

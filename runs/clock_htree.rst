@@ -399,6 +399,74 @@ of them on the nets of round C's 37 load-splitting buffers
 a scan pin (SE or SI) of a register, a different one each time. Round D
 routed its 66 touched nets alone, and its detailed route cleared every
 violation: 0 left, 887,144 um of wire. Round E routed its 84 touched
-nets alone: 0 violations, 885,026 um. Rounds F and G, finishing and
-sign-off of this route had not run when this was written, so the
-H-tree's sign-off with the reorder fix is still open.
+nets alone: 0 violations, 885,026 um.
+
+Sign-off of the fifth route
+---------------------------
+
+Rounds F and G ran next in the same build (``make CLOCK_TREE=htree
+finish``, ``FLOW_THREADS=4``, ``-j4``), then ``make views``. Round F added
+delay cells at 3 pins and routed its touched nets alone (0 violations,
+885,039 um); round G found no hold endpoint under its 12 ps margin in any
+session and changed nothing. Finishing wrote ``6_final`` and the GDS.
+
+``signoff run signoff/sic.toml --record --out build/signoff-ht -j 10`` on
+that database: **SIGNOFF PASS sic: 28 passed**; not applicable: frozen,
+antenna, rebuilt, levels, faults, record (recorded in
+``runs/signoff.csv``). Crossings now pass: no chain segment ends on a
+synchronizer's first stage. Worst slack from its slack check, in ps:
+
+======  ======  ==============  ==============
+mode    corner  setup           hold
+======  ======  ==============  ==============
+func    SS      +6.4            +30.7
+func    TT      +243.5          +18.2
+func    FF      +293.4          +12.0
+shift   SS      +1296.0         +20.9
+shift   TT      +1462.9         +18.2
+shift   FF      +1565.3         +12.0
+======  ======  ==============  ==============
+
+The worst setup path is ``restart`` to ``u_kernel.start_count[14]`` at
+func SS; the worst hold path is ``u_basis.square_5[15]`` to
+``u_basis.square_5[3]/SI`` at FF. Every electrical limit is met (worst
+slew 274.8 ps against 320 at SS, worst capacitance 22.2 fF against 23.0
+at FF), clock pin slew at TT is 57.9 ps against 60, IR drop is 1.82% (VSS)
+and 1.57% (VDD) against 2%, power on the workload at TT is 34.08 mW
+(19.93 mW of it in the macros, 4.48 mW clock), wire 885,040 um, DRC and
+LVS clean. Against the stock tree's database the power is 1.29 mW higher
+(32.79 mW), about the clock power that the regional gate clones and the
+H-tree add.
+
+Own checks on the same database: the scan shift simulation passes (8
+chains, 1,331 to 1,332 bits, 0 mismatches), the floorplan check passes
+(59.8% placed utilization, SLVT 25,309 of 117,701 cells, 21.5%), and
+the phase and four-state reset simulations pass.
+
+Clock report (``scripts/clock_report.sh`` on ``6_final`` with its SPEF,
+``runs/clock_htree_route5.txt``), SS, ps:
+
+- Insertion, maximum (mean): clk_core 372.6 (333.7) against 350, missed;
+  clk_d2 340.0 (328.8), clk_d4 382.6 (342.7), clk_d4 macros 351.6,
+  clk_fab 338.0 (336.7), all within their targets.
+- Skew within a domain after credit: clk_core -67.6 / 57.8 (setup / hold),
+  clk_d2 -27.1 / 40.4, clk_fab -7.2 / 7.5, all within 80; clk_d4
+  -81.6 on setup, 1.6 ps over the limit, on
+  ``u_blend.g_tap[0].shadow[0]`` to ``u_blend.g_tap[6].shifted_shadow[14]``
+  (a path with 1,977 ps of slack), and 52.7 on hold.
+- Crossings after credit: clk_d2 to clk_core 44.8, clk_core to clk_d2
+  -44.1, clk_core to clk_d4 -66.1, clk_d4 to clk_core -69.8, all within
+  80.
+- FF: every figure within its limit (clk_core insertion 252.5).
+
+The clk_d4 miss comes from one late branch: its launch register's clock
+passes ``htree_tap_9``, the regional gate clone ``u_div_d4_blend.u_icg_r9_2``
+(an ICGx4, 51.6 ps of output slew) and the tap's shadow gate
+``u_blend.g_tap[0].u_shadow_gate.u_icg`` (an ICGx4 driving 16.4 fF, 52.7 ps
+of slew), whose slow edge costs the leaf tree's first buffer 48.0 ps; it
+arrives at 412.9 ps with derating, where the capture register, behind
+ICGx8DC gates on ``htree_tap_12``, arrives at 306.6 ps. On the fourth
+route the same figure was -74.6 ps. Both registers belong to the 2,000
+worst setup ends of clk_d4 that the report reads. The H-tree is the
+default clock tree from this run on (``CLOCK_TREE ?= htree``); the
+stock tree stays as ``make CLOCK_TREE=stock``.

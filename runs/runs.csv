@@ -36,3 +36,4 @@ run,netlist,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 35,present RTL with scan chains,H-tree after ECO round G and finishing; sign-off FAIL on crossings (a reset synchronizer first stage feeding a lockup latch) and record (power 34.09 mW against the stock tree's recorded 32.79 mW); clock report FAIL at SS on clk_core insertion 369.3 ps only,10.3,,12.0,0,0,,clock_htree.rst
 36,present RTL with scan chains,clock tree stage at global route (four-way H-tree: clk_core mean 345.8 ps and max 380.8 ps against the binary tree's 349.9 and 374.6 ps on the same placement; not taken further),,,,,,,clock_htree.rst
 37,present RTL with scan chains,routing (H-tree with the scan reorder fix; ECO round B's full reroute left 39 violations and round C's 1003; round D's route 0 violations at 887144 um and round E's at 885026 um; rounds F and G and sign-off not run),,,,0,0,,clock_htree.rst
+38,present RTL with scan chains,sign-off of the H-tree fifth route after ECO round G and finishing: SIGNOFF PASS (28 passed); clock report FAIL at SS on clk_core insertion 372.6 ps and clk_d4 skew -81.6 ps only; crossings within 70 ps,6.4,,12.0,0,0,16358.8,clock_htree.rst

@@ -9,20 +9,21 @@ sets per symbol from transmit statistics and the amplifier state, and refines
 the active set in every cyclic-prefix window with a recursive least-squares
 engine. It is one flat block, `sic`, in ASAP7 with six SRAM macros.
 
-![layout](runs/routed.png)
+![layout](runs/htree_final.png)
 
 **Status: signed off.** `signoff run signoff/sic.toml` gives SIGNOFF PASS
-(28 checks passed) on the present RTL, with eight scan chains, the clock
-tree stage's divider taps, hold repair in every mode and corner and seven
-rounds of ECO on the routed database (runs/eco.rst): setup +7.1 ps at func
-SS, hold +12.0 ps at FF, every electrical limit met, and gate-level
-simulation, equivalence with the synthesized netlist and with the RTL,
-power, IR drop, DRC, LVS, clock pin slew and port register skew passed.
-The clock targets that sign-off does not measure are not met by this
-database: crossing skew meets the 80 ps limit for the clk_d2 pairs but not
-for the clk_d4 pairs, skew within clk_core and clk_d4 and the insertion of
-clk_core and clk_d4 are over their limits, and the hand-placed trunk and
-H-tree are not part of it (open items below).
+(28 checks passed) on the present RTL, with eight scan chains, the plan's
+placed clk_core trunk, H-tree and regional divider and functional gates
+(the default clock tree), hold repair in every mode and corner and seven
+rounds of ECO on the routed database (runs/clock_htree.rst, "Sign-off of
+the fifth route"): setup +6.4 ps at func SS, hold +12.0 ps at FF, every
+electrical limit met, and gate-level simulation, equivalence with the
+synthesized netlist and with the RTL, power, IR drop, DRC, LVS, clock pin
+slew, port register skew and the clock-domain crossings passed. Of the
+clock targets that sign-off does not measure, the project's clock report
+meets every crossing skew and the insertion targets of clk_d2, clk_d4 and
+clk_fab, and misses two: clk_core insertion (372.6 ps against 350) and
+skew within clk_d4 on one path (-81.6 ps against 80) (open items below).
 
 **RTL freeze.** The RTL is frozen at this commit. Scan, the clock trees,
 routing and sign-off called for no RTL change, and coverage stays in CI
@@ -39,17 +40,17 @@ a report, a review or a failing test.
 | Receive latency, fixed | at most 6 clk_d4 cycles | 2 in every run | bench, all runs |
 | Transmit latency | at most 10 clk_d4 cycles | 9 worst (8 in `workload`) | bench, all runs |
 | Update time at 12 taps | at most 200 clk_d4 cycles | 144 (64 cycles at 8 taps, scaled by 144/64) | bench `workload` |
-| Setup, routed, every mode and corner | no negative slack | +7.1 ps func SS after ECO round G; every other mode and corner more | sign-off after round G, runs/eco.rst |
-| Hold, routed, every mode and corner | no negative slack | +12.0 ps worst (FF) after ECO round G | sign-off after round G, runs/eco.rst |
-| Crossing skew per clock pair, after credit | 80 ps | SS: -75.3 (clk_d2 to clk_core), 71.8 (clk_core to clk_d2), 158.2 (clk_core to clk_d4), -125.5 ps (clk_d4 to clk_core); FF 92.6 ps for clk_core to clk_d4 | `make clock-report` after ECO round G, runs/eco.rst |
-| Insertion delay at SS, maximum (mean) | 350 ps (clk_core, clk_fab), 420 ps (divided), as targets | clk_core 369.6 (307.1), clk_d2 348.0, clk_d4 507.1 (391.3), clk_fab 95.6 ps; not padded | `make clock-report` after ECO round G, runs/eco.rst |
-| Skew within a domain, after credit | 80 ps | clk_core 128.7 ps, clk_d4 137.2 ps at SS | `make clock-report` after ECO round G, runs/eco.rst |
-| Static IR drop | 2% per rail | 1.81% worst rail | runs/eco.rst |
-| Power, workload at TT | none given | 32.78 mW, 19.93 mW of it in the macros | runs/eco.rst |
-| SLVT share | at most 35% of cells | 18.1% (placed) | runs/full_flow.rst |
-| Outline and utilization | 1.6:1, 54% | 233.66 x 146.07 um core (die 237.98 x 150.39 um), 54% at the floorplan, 59.8% routed | runs/eco.rst |
-| Instances | about 50,000 (estimate) | 101,235 logic cells and 6 macros; 122,439 instances after ECO round G, taps included, fill and decaps not | runs/eco.rst |
-| DRC, LVS, routing | clean | 0 violations, 0 opens, 0 shorts; the kit has no antenna rules | runs/eco.rst |
+| Setup, routed, every mode and corner | no negative slack | +6.4 ps func SS; every other mode and corner more | sign-off of the H-tree's fifth route, runs/clock_htree.rst |
+| Hold, routed, every mode and corner | no negative slack | +12.0 ps worst (FF) | sign-off of the H-tree's fifth route, runs/clock_htree.rst |
+| Crossing skew per clock pair, after credit | 80 ps | SS: 44.8 (clk_d2 to clk_core), -44.1 (clk_core to clk_d2), -66.1 (clk_core to clk_d4), -69.8 ps (clk_d4 to clk_core); FF within 44 ps | `make clock-report` on the H-tree's fifth route, runs/clock_htree_route5.txt |
+| Insertion delay at SS, maximum (mean) | 350 ps (clk_core, clk_fab), 420 ps (divided), as targets | clk_core 372.6 (333.7), missed; clk_d2 340.0, clk_d4 382.6 (342.7), clk_fab 338.0 ps | `make clock-report` on the H-tree's fifth route, runs/clock_htree_route5.txt |
+| Skew within a domain, after credit | 80 ps | SS: clk_core -67.6, clk_d2 40.4, clk_d4 -81.6 (missed on one path), clk_fab 7.5 ps; FF within 49 ps | `make clock-report` on the H-tree's fifth route, runs/clock_htree_route5.txt |
+| Static IR drop | 2% per rail | 1.82% worst rail (VSS) | sign-off of the H-tree's fifth route |
+| Power, workload at TT | none given | 34.08 mW, 19.93 mW of it in the macros and 4.48 mW clock | sign-off of the H-tree's fifth route |
+| SLVT share | at most 35% of cells | 21.5% (25,309 of 117,701 cells, final database) | `make check-floorplan` on the H-tree's fifth route |
+| Outline and utilization | 1.6:1, 54% | 233.66 x 146.07 um core (die 237.98 x 150.39 um), 54% at the floorplan, 59.8% routed | `make check-floorplan` on the H-tree's fifth route |
+| Instances | about 50,000 (estimate) | 101,235 logic cells and 6 macros; 117,701 placed cells in the final database by sign-off's count | sign-off of the H-tree's fifth route |
+| DRC, LVS, routing | clean | 0 violations, 0 opens, 0 shorts, 885,040 um of wire; the kit has no antenna rules | sign-off of the H-tree's fifth route |
 
 The instance count is about twice the plan's estimate at every tap count.
 The RLS engine's four exact 32 x 18 complex multiply-accumulate units make
@@ -111,48 +112,49 @@ reset, in Icarus) pass. `scripts/scan_shift_sim.sh` shifts a pattern
 through all eight chains of the final netlist in Verilator and passes.
 Sign-off's gatesim runs every bench run on the final netlist, and equiv and
 rtl prove it equal to the synthesized netlist and to the RTL
-(runs/eco.rst). `scripts/clock_report.sh` gives insertion
+(runs/clock_htree.rst, "Sign-off of the fifth route"). `scripts/clock_report.sh` gives insertion
 delay, skew per domain and crossing skew with pessimism credit per clock
 pair, one corner a session; its credit agrees with the timer's on every
 path end.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure: crossing skew on the clk_d4 pairs,
-insertion delay, skew within the clk_core and clk_d4 domains, and the
-hand-placed trunk and H-tree. The clock tree stage builds the plan's trunk,
-H-tree and regional divider and functional gates with `make CLOCK_TREE=htree`
-(runs/clock_htree.rst). Its earlier routed clock figures were read
-without the parasitics of the tree's own nets, which shared their cells'
-names, and are void; the nets are now named apart, every stage stops on
-such a name, and the clock report stops on a net without parasitics.
-Rebuilt from synthesis, routed (0 violations) and taken through the ECO
-rounds, its final database meets every crossing (worst -74.4 ps, clk_d4
-to clk_core), every skew limit and clk_d4's insertion target (373.3 ps)
-at SS, and misses only the clk_core insertion target (369.3 ps against
-350), set by the tree's depth of thirteen stages. Sign-off on it gave
-SIGNOFF FAIL: 27 checks passed (setup +10.3 ps and hold +12.0 ps at
-worst), and two failed: crossings, since the clk_d2 reset synchronizer's
-first stage ended a chain segment and fed a lockup latch, and record,
-since its power (34.09 mW) differs from the 32.79 mW recorded for the
-stock tree's database. The scan reorder now keeps first
-stages from segment ends. The layout run again with it routed with 0
-violations (883,122 um), but ECO round B's route fell back to routing
-every net and left 39 violations, and round C's 1,003, which round D's
-route cleared (0 violations, 887,144 um; round E 0 at 885,026 um);
-rounds F and G, finishing and sign-off have not run, so the default stays the stock tree of the
-signed-off database (runs/clock_htree.rst, layout of the fourth route in
-runs/htree_final.png). The clk_core insertion target is missed by three
-trees: the stock tree (369.6 ps), the binary H-tree (369.3 ps, the best)
-and a four-way H-tree (`HTREE_FANOUT=4`, 380.8 ps against the binary
-tree's 374.6 ps at global route); the wire from the southwest pin to the
-farthest tap limits it (runs/clock_htree.rst). Known weaknesses of the flow (runs/eco.rst):
-the hold stages before routing read the SDC before their parasitics and
-leave the registers behind clock gates untimed in shift mode, which the
-ECO's sessions make up for; ECO rounds A to E route every signal net
-again, which moved some nets over the slew limit each time, and from round
-F on only the changed cells' nets are routed; round C's edits came from an
-earlier form of the electrical step, so a rebuild does not repeat it
-exactly; one route step ended with an unexplained Tcl error after its
-database was written. The block is one flat level, so flat timing across levels and
-the sharing of the IR-drop limit between levels do not arise inside it.
+Every miss stands in `signoff/pending` with its figure (runs/clock_htree.rst,
+"Sign-off of the fifth route"):
+
+- clk_core insertion delay: 372.6 ps at SS against the 350 ps target. Three
+  trees have missed it: the stock tree (369.6 ps), the binary H-tree
+  (369.3 ps on its fourth route, the best; 372.6 ps on the signed-off fifth)
+  and a four-way H-tree (`HTREE_FANOUT=4`, 380.8 ps against the binary
+  tree's 374.6 ps at global route). The about 330 um of M5 and M6 wire from
+  the southwest pin to the farthest tap limits it, not the number of
+  buffers. Not tried: wider wires on M6 and M7, which only an extraction
+  after detailed routing would judge.
+- Skew within clk_d4: -81.6 ps at SS against 80, on one setup path with
+  1,977 ps of slack, whose launch branch passes two ICGx4 gates with about
+  52 ps of output slew (`u_div_d4_blend.u_icg_r9_2`,
+  `u_blend.g_tap[0].u_shadow_gate.u_icg`); on the fourth route it was
+  -74.6 ps. Sizing up the gates of such a branch as an ECO round is the
+  next step; it is not built.
+
+The stock tree stays as `make CLOCK_TREE=stock`; its own signed-off
+database (runs/eco.rst) missed crossing skew on the clk_d4 pairs (158.2 ps),
+skew within clk_core and clk_d4 (128.7 and 137.2 ps) and clk_d4 insertion
+(507.1 ps).
+
+Known weaknesses of the flow (runs/eco.rst, runs/clock_htree.rst):
+- The hold stages before routing read the SDC before their parasitics and
+  leave the registers behind clock gates untimed in shift mode, which the
+  ECO's sessions make up for.
+- An ECO round's route of its touched nets can stop on a pin without an
+  access point (DRT-1231), always a register's scan pin in these runs, and
+  the round then routes every net again: in the signed-off run, rounds A to
+  C did so (30 to 60 minutes each; round B left 39 violations and round C
+  1,003, which round D's touched-net route cleared).
+- Round C's edits on the stock tree came from an earlier form of the
+  electrical step, so a stock rebuild does not repeat that round exactly.
+- One route step ended with an unexplained Tcl error after its database
+  was written.
+
+The block is one flat level, so flat timing across levels and the sharing
+of the IR-drop limit between levels do not arise inside it.
