@@ -89,7 +89,9 @@ $(BUILD)/5_route.odb: $(BUILD)/4_5_hold_shift_ff.odb flow/route.tcl flow/report.
 # slew and capacitance limits and adds hold delay cells again; rounds D and E
 # do the last two again with 10% and 20% slew margin, and round F once more
 # with 10%. each round ends in a new route, of every signal net up to round E
-# and only of the changed cells' nets in round F.
+# and only of the changed cells' nets in round F. round G adds hold delay
+# cells alone; round H sizes the slow clock gates of late branches and the
+# buffers they drive, by trial, and adds hold delay cells.
 ECO_DIR := $(BUILD)/eco
 # the rounds before F route every signal net again on the stock tree; on the
 # H-tree they route only the changed cells' nets, as F and G do
@@ -101,7 +103,8 @@ ECO_C_EDITS := $(ECO_DIR)/c_clock.tcl $(ECO_DIR)/c_electrical.tcl
 ECO_D_EDITS := $(ECO_DIR)/d_electrical.tcl
 ECO_E_EDITS := $(ECO_DIR)/e_electrical.tcl
 ECO_F_EDITS := $(ECO_DIR)/f_electrical.tcl
-eco: $(BUILD)/5_8_eco.odb
+ECO_H_EDITS := $(ECO_DIR)/h_skew.tcl
+eco: $(BUILD)/5_9_eco.odb
 $(ECO_DIR):
 	mkdir -p $@
 $(BUILD)/%.spef: $(BUILD)/%.odb $(ECO_INPUTS)
@@ -175,9 +178,19 @@ $(BUILD)/5_7_eco.odb: $(ECO_DIR)/f_hold_func_ss.tsv $(ECO_F_EDITS) $(ECO_INPUTS)
 $(BUILD)/5_8_eco.odb: $(ECO_DIR)/g_hold_func_ss.tsv $(ECO_INPUTS)
 	FLOW_THREADS=$(ROUTE_THREADS) ECO_STEP=route ECO_ROUND=g ECO_ROUTE_SCOPE=touched ECO_FROM=5_7_eco ECO_TO=5_8_eco ECO_DELAYS=$< \
 	    $(ECO_RUN) 2>&1 | tee $(LOGS)/5_8_eco.log
+# round H: on the H-tree's fifth route, skew within clk_d4 missed 80 ps on a
+# path launched behind two ICGx4 gates with 52 ps edges (runs/clock_htree.rst).
+# its route retries a stop on a pin without an access point (DRT-1231) with
+# that pin's net routed again too, before it falls back to every net.
+$(ECO_DIR)/h_skew.tcl: $(BUILD)/5_8_eco.spef $(ECO_INPUTS) | $(ECO_DIR)
+	ECO_STEP=skew ECO_ROUND=h ECO_FROM=5_8_eco VIEW_CORNER=ss ECO_OUT=$@ $(ECO_RUN) 2>&1 | tee $(LOGS)/h_skew.log
+$(eval $(call eco_hold_round,h,5_8_eco,$(ECO_H_EDITS),12))
+$(BUILD)/5_9_eco.odb: $(ECO_DIR)/h_hold_func_ss.tsv $(ECO_H_EDITS) $(ECO_INPUTS)
+	FLOW_THREADS=$(ROUTE_THREADS) ECO_STEP=route ECO_ROUND=h ECO_ROUTE_SCOPE=touched ECO_ACCESS_RETRY=4 ECO_FROM=5_8_eco ECO_TO=5_9_eco ECO_EDITS="$(ECO_H_EDITS)" ECO_DELAYS=$< \
+	    $(ECO_RUN) 2>&1 | tee $(LOGS)/5_9_eco.log
 
 finish: $(BUILD)/6_final.odb
-$(BUILD)/6_final.odb: $(BUILD)/5_8_eco.odb flow/finish.tcl flow/report.tcl $(FUNC_SDC)
+$(BUILD)/6_final.odb: $(BUILD)/5_9_eco.odb flow/finish.tcl flow/report.tcl $(FUNC_SDC)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
 	$(PYTHON_EXE) flow/stream.py $(BUILD)/6_final.def $(BUILD)/6_final.gds 2>&1 | tee $(LOGS)/6_stream.log
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/reports/6_final_boxes.tsv $(BUILD)/6_final.png

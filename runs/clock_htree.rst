@@ -470,3 +470,50 @@ route the same figure was -74.6 ps. Both registers belong to the 2,000
 worst setup ends of clk_d4 that the report reads. The H-tree is the
 default clock tree from this run on (``CLOCK_TREE ?= htree``); the
 stock tree stays as ``make CLOCK_TREE=stock``.
+
+ECO round H and its sign-off
+----------------------------
+
+ECO round H (runs/eco.rst, "Round H: late clock branches, and the
+access-point retry") sized, by trial in an SS session, five clock gates of
+late clk_d4 branches and four buffers below them, added one hold delay
+cell and routed its 21 touched nets alone (0 violations, 884,857 um).
+Finishing wrote ``6_final`` from ``5_9_eco`` in the same build.
+
+``signoff run signoff/sic.toml --record --out build/signoff-h2 -j 10``:
+**SIGNOFF PASS sic: 28 passed**; not applicable: frozen, antenna, rebuilt,
+levels, faults, record (recorded in ``runs/signoff.csv``). Worst slack, ps:
+
+======  ======  ==============  ==============
+mode    corner  setup           hold
+======  ======  ==============  ==============
+func    SS      +6.5            +30.7
+func    TT      +243.6          +18.2
+func    FF      +293.3          +8.2
+shift   SS      +1295.8         +20.8
+shift   TT      +1462.8         +18.2
+shift   FF      +1565.3         +8.2
+======  ======  ==============  ==============
+
+The worst hold end moved to ``u_blend.g_tap[2].shifted_shadow[30]`` to
+``u_blend.correction_set[118]/SI`` at FF (+8.2 ps, 12.0 before the round),
+a scan path that the round's hold sessions had not found under their
+12 ps margin. Every electrical limit is met, clock pin slew at TT 57.9 ps, IR
+drop 1.82%, power 34.08 mW, wire 884,857 um, DRC and LVS clean. The scan
+shift simulation (all eight chains) and the floorplan check (SLVT 21.5%)
+pass on the same database.
+
+Clock report on ``6_final`` with its SPEF (runs/clock_htree_route5h.txt),
+SS, ps:
+
+- Insertion, maximum (mean): clk_core 373.0 (333.7) against 350, missed;
+  clk_d2 339.9, clk_d4 370.6 (342.5), clk_d4 macros 351.6, clk_fab 338.0.
+- Skew within a domain after credit: clk_core -67.7 / 58.1 (setup /
+  hold), clk_d2 -27.1 / 40.4, clk_d4 -62.5 / 53.2 (was -81.6 / 52.7),
+  clk_fab -7.2 / 7.5.
+- Crossings after credit: clk_d2 to clk_core 44.8, clk_core to clk_d2
+  -44.1, clk_core to clk_d4 -66.2, clk_d4 to clk_core -65.6.
+- FF: every figure within its limit.
+
+Only the clk_core insertion target is missed.
+

@@ -2,7 +2,8 @@ ECO on the routed database
 ==========================
 
 ``flow/eco.tcl`` is the flow's ECO stage between routing (``5_route``) and
-finishing (``6_final``), run by ``make eco`` in seven rounds. Each analysis
+finishing (``6_final``), run by ``make eco`` in eight rounds (round H, on the
+H-tree, is at the end of this record). Each analysis
 step is an OpenROAD session of one mode and one corner on the extracted
 parasitics of the round's starting database (the platform's RC rules with
 its via resistances, the extraction that sign-off also makes: the clock pin
@@ -280,3 +281,61 @@ only sized drivers up; a rebuild from scratch runs the present form in
 every round and does not repeat round C exactly. Round D's buffer places
 are kept with ``ECO_LOAD_SHARE``, and each route runs at the thread count
 that made it (12 for ``5_route``, 14 for the ECO routes).
+
+Round H: late clock branches, and the access-point retry
+---------------------------------------------------------
+
+On the H-tree's fifth route after round G (runs/clock_htree.rst, "Sign-off
+of the fifth route") the clock report missed the skew within clk_d4 at SS
+by 1.6 ps (-81.6 ps after credit against 80) on one setup path, launched
+behind two ICGx4 gates with edges of about 52 ps. Round H adds a ``skew``
+step at SS (``make eco`` runs it from ``5_8_eco`` and writes
+``h_skew.tcl``), then the usual hold sessions and a touched-net route to
+``5_9_eco``, which finishing now reads.
+
+The step picks the clock gates whose output edge at SS is slower than
+40 ps and whose registers arrive on average more than 20 ps after their
+clock's mean arrival. On ``5_8_eco`` six gates had registers 23 to 40 ps
+late and the next one 9 ps, so the bound lies in that gap.
+
+First try, not kept: the six gates sized up to ICGx8DC, the largest gate,
+without a trial. Once routed, the clock report read -84.6 ps for the same
+path, and clk_core insertion 377.9 ps against 372.6 before. The DC gates'
+clock pins take 5.9 fF against 2.2 for ICGx4 and ICGx5 (the SS Liberty), so
+``u_div_d4_blend.u_icg_r9_2``, itself sized to ICGx8DC, drove 39.2 fF
+against 17.6 and its edge slowed from 51.6 to 60.8 ps, and the shadow gate
+then took 61.0 ps against 37.2. The flow was set back to round G's
+database and that try's step rewritten; no sign-off was run on it.
+
+Second try, kept: for each picked gate, the gate and each buffer it drives
+are tried at every size of their kind in the session, one cell at a time,
+and a cell keeps the size that makes the branch's latest register
+earliest, as long as no other register below the gate's driver arrives
+more than 1 ps later. Five of the six gates changed: four ICGx4 to ICGx5
+with the leaf tree's first buffer below them (BUFx12) to BUFx6f, or to
+BUFx12f for ``u_blend.g_tap[3]``'s shadow gate, and
+``u_div_d4_rls.u_icg_r9`` from ICGx2 to ICGx4; no DC size was kept, and
+``u_div_d4_blend.u_icg_r9_2`` stayed an ICGx4. In the session, the latest register below
+``u_blend.g_tap[0].u_shadow_gate.u_icg`` moved from 382.6 to 372.3 ps. The
+hold sessions added one delay cell (at FF), and the route of the round's
+21 touched nets ended with 0 violations and 884,857 um of wire, with no
+DRT-1231 stop. The clock report on the finished database gives skew
+within clk_d4 -62.5 ps after credit at SS (runs/clock_htree_route5h.txt);
+its sign-off is in runs/clock_htree.rst.
+
+The route step also takes ``ECO_ACCESS_RETRY=N``: after a stop on pins
+without an access point (DRT-1231), the nets on the pins named in the log
+lose their wires as well and the global and detailed routes run again, up
+to N times, before the fallback routes every net again. Round H sets 4;
+the earlier rounds keep the fallback alone, which the signed-off database
+was built with. It was tried on round B's inputs of the fifth route
+(``5_2_eco_clock``, round B's edit scripts and delay table, 4 threads, a
+build folder of its own): the first detailed route stopped on
+``u_bank.stage_tap[10].value[7]/SI``, the retry with that net's wires
+removed as well (250 nets) routed without a stop and ended after 64
+iterations with 39 violations (11 shorts, 26 end-of-line, 2 spacing) and
+888,583 um of wire, in 44 minutes for the second route. The starting
+database carried 137 violations from round A's full route, and round B's
+full route in the signed-off run also ended with 39, so the retry was no
+worse than the fallback there, but it did not make that round clean.
+

@@ -37,3 +37,5 @@ run,netlist,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 36,present RTL with scan chains,clock tree stage at global route (four-way H-tree: clk_core mean 345.8 ps and max 380.8 ps against the binary tree's 349.9 and 374.6 ps on the same placement; not taken further),,,,,,,clock_htree.rst
 37,present RTL with scan chains,routing (H-tree with the scan reorder fix; ECO round B's full reroute left 39 violations and round C's 1003; round D's route 0 violations at 887144 um and round E's at 885026 um; rounds F and G and sign-off not run),,,,0,0,,clock_htree.rst
 38,present RTL with scan chains,sign-off of the H-tree fifth route after ECO round G and finishing: SIGNOFF PASS (28 passed); clock report FAIL at SS on clk_core insertion 372.6 ps and clk_d4 skew -81.6 ps only; crossings within 70 ps,6.4,,12.0,0,0,16358.8,clock_htree.rst
+39,present RTL with scan chains,ECO round H first try on the fifth route (six late clock gates sized to ICGx8DC without a trial; routed 0 violations): clock report clk_d4 skew -84.6 ps (worse than -81.6) and clk_core insertion 377.9 ps; set back and not signed off,,,,0,0,,eco.rst
+40,present RTL with scan chains,sign-off after ECO round H (late clock branches sized by trial) on the fifth route: SIGNOFF PASS (28 passed); clock report FAIL at SS on clk_core insertion 373.0 ps only; clk_d4 skew -62.5 ps,6.5,,8.2,0,0,16358.7,clock_htree.rst

@@ -4,18 +4,18 @@ sic,bench_rx_latency_cycles,2
 sic,bench_taps,8
 sic,bench_tx_latency_cycles,8
 sic,bench_update_cycles,64
-sic,cell_area_um2,16358.8
+sic,cell_area_um2,16358.7
 sic,core_area_um2,34130.4
 sic,die_area_um2,35789.5
 sic,excepted_endpoints,178
 sic,exceptions,11
-sic,hold_slack_ns,0.012006
+sic,hold_slack_ns,0.008213
 sic,max_delays_ns,5.605
 sic,period_ns,0.94118
-sic,power_mw,34.081
+sic,power_mw,34.0812
 sic,rx_latency_spread_cycles,0
-sic,setup_slack_ns,0.00635
+sic,setup_slack_ns,0.006505
 sic,synth_cells,110487
 sic,timed_endpoints,55676
 sic,update_cycles_at_12_taps,144
-sic,wire_length_um,885040
+sic,wire_length_um,884857

@@ -14,16 +14,16 @@ engine. It is one flat block, `sic`, in ASAP7 with six SRAM macros.
 **Status: signed off.** `signoff run signoff/sic.toml` gives SIGNOFF PASS
 (28 checks passed) on the present RTL, with eight scan chains, the plan's
 placed clk_core trunk, H-tree and regional divider and functional gates
-(the default clock tree), hold repair in every mode and corner and seven
-rounds of ECO on the routed database (runs/clock_htree.rst, "Sign-off of
-the fifth route"): setup +6.4 ps at func SS, hold +12.0 ps at FF, every
+(the default clock tree), hold repair in every mode and corner and eight
+rounds of ECO on the routed database (runs/clock_htree.rst, "ECO round H
+and its sign-off"): setup +6.5 ps at func SS, hold +8.2 ps at FF, every
 electrical limit met, and gate-level simulation, equivalence with the
 synthesized netlist and with the RTL, power, IR drop, DRC, LVS, clock pin
 slew, port register skew and the clock-domain crossings passed. Of the
 clock targets that sign-off does not measure, the project's clock report
-meets every crossing skew and the insertion targets of clk_d2, clk_d4 and
-clk_fab, and misses two: clk_core insertion (372.6 ps against 350) and
-skew within clk_d4 on one path (-81.6 ps against 80) (open items below).
+meets every crossing skew, every skew within a domain and the insertion
+targets of clk_d2, clk_d4 and clk_fab, and misses one: clk_core insertion
+(373.0 ps against 350) (open items below).
 
 **RTL freeze.** The RTL is frozen at this commit. Scan, the clock trees,
 routing and sign-off called for no RTL change, and coverage stays in CI
@@ -40,17 +40,17 @@ a report, a review or a failing test.
 | Receive latency, fixed | at most 6 clk_d4 cycles | 2 in every run | bench, all runs |
 | Transmit latency | at most 10 clk_d4 cycles | 9 worst (8 in `workload`) | bench, all runs |
 | Update time at 12 taps | at most 200 clk_d4 cycles | 144 (64 cycles at 8 taps, scaled by 144/64) | bench `workload` |
-| Setup, routed, every mode and corner | no negative slack | +6.4 ps func SS; every other mode and corner more | sign-off of the H-tree's fifth route, runs/clock_htree.rst |
-| Hold, routed, every mode and corner | no negative slack | +12.0 ps worst (FF) | sign-off of the H-tree's fifth route, runs/clock_htree.rst |
-| Crossing skew per clock pair, after credit | 80 ps | SS: 44.8 (clk_d2 to clk_core), -44.1 (clk_core to clk_d2), -66.1 (clk_core to clk_d4), -69.8 ps (clk_d4 to clk_core); FF within 44 ps | `make clock-report` on the H-tree's fifth route, runs/clock_htree_route5.txt |
-| Insertion delay at SS, maximum (mean) | 350 ps (clk_core, clk_fab), 420 ps (divided), as targets | clk_core 372.6 (333.7), missed; clk_d2 340.0, clk_d4 382.6 (342.7), clk_fab 338.0 ps | `make clock-report` on the H-tree's fifth route, runs/clock_htree_route5.txt |
-| Skew within a domain, after credit | 80 ps | SS: clk_core -67.6, clk_d2 40.4, clk_d4 -81.6 (missed on one path), clk_fab 7.5 ps; FF within 49 ps | `make clock-report` on the H-tree's fifth route, runs/clock_htree_route5.txt |
-| Static IR drop | 2% per rail | 1.82% worst rail (VSS) | sign-off of the H-tree's fifth route |
-| Power, workload at TT | none given | 34.08 mW, 19.93 mW of it in the macros and 4.48 mW clock | sign-off of the H-tree's fifth route |
-| SLVT share | at most 35% of cells | 21.5% (25,309 of 117,701 cells, final database) | `make check-floorplan` on the H-tree's fifth route |
-| Outline and utilization | 1.6:1, 54% | 233.66 x 146.07 um core (die 237.98 x 150.39 um), 54% at the floorplan, 59.8% routed | `make check-floorplan` on the H-tree's fifth route |
-| Instances | about 50,000 (estimate) | 101,235 logic cells and 6 macros; 117,701 placed cells in the final database by sign-off's count | sign-off of the H-tree's fifth route |
-| DRC, LVS, routing | clean | 0 violations, 0 opens, 0 shorts, 885,040 um of wire; the kit has no antenna rules | sign-off of the H-tree's fifth route |
+| Setup, routed, every mode and corner | no negative slack | +6.5 ps func SS; every other mode and corner more | sign-off after ECO round H, runs/clock_htree.rst |
+| Hold, routed, every mode and corner | no negative slack | +8.2 ps worst (FF) | sign-off after ECO round H, runs/clock_htree.rst |
+| Crossing skew per clock pair, after credit | 80 ps | SS: 44.8 (clk_d2 to clk_core), -44.1 (clk_core to clk_d2), -66.2 (clk_core to clk_d4), -65.6 ps (clk_d4 to clk_core); FF within 43 ps | `make clock-report` after ECO round H, runs/clock_htree_route5h.txt |
+| Insertion delay at SS, maximum (mean) | 350 ps (clk_core, clk_fab), 420 ps (divided), as targets | clk_core 373.0 (333.7), missed; clk_d2 339.9, clk_d4 370.6 (342.5), clk_fab 338.0 ps | `make clock-report` after ECO round H, runs/clock_htree_route5h.txt |
+| Skew within a domain, after credit | 80 ps | SS: clk_core -67.7, clk_d2 40.4, clk_d4 -62.5, clk_fab 7.5 ps; FF within 45 ps | `make clock-report` after ECO round H, runs/clock_htree_route5h.txt |
+| Static IR drop | 2% per rail | 1.82% worst rail (VSS) | sign-off after ECO round H |
+| Power, workload at TT | none given | 34.08 mW, 19.93 mW of it in the macros and 4.48 mW clock | sign-off after ECO round H |
+| SLVT share | at most 35% of cells | 21.5% (25,309 of 117,702 cells, final database) | `make check-floorplan` after ECO round H |
+| Outline and utilization | 1.6:1, 54% | 233.66 x 146.07 um core (die 237.98 x 150.39 um), 54% at the floorplan, 59.8% routed | `make check-floorplan` after ECO round H |
+| Instances | about 50,000 (estimate) | 101,235 logic cells and 6 macros; 117,702 placed cells in the final database by sign-off's count | sign-off after ECO round H |
+| DRC, LVS, routing | clean | 0 violations, 0 opens, 0 shorts, 884,857 um of wire; the kit has no antenna rules | sign-off after ECO round H |
 
 The instance count is about twice the plan's estimate at every tap count.
 The RLS engine's four exact 32 x 18 complex multiply-accumulate units make
@@ -67,7 +67,7 @@ machine's `signoff` command; only its `SIGNOFF PASS` verdict is signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the model's tests, synthesis to global placement, the early constraint checks and the floorplan check |
-| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `hold`, `route`, `eco`, `finish` | one flow stage each, each saving a database under `build/sic/`; `hold` is four sessions, func and shift mode at SS and FF; `eco` is seven rounds of ECO on the routed database, each of sessions of one mode and corner on extracted parasitics and a new route (runs/eco.rst) |
+| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `hold`, `route`, `eco`, `finish` | one flow stage each, each saving a database under `build/sic/`; `hold` is four sessions, func and shift mode at SS and FF; `eco` is eight rounds of ECO on the routed database, each of sessions of one mode and corner on extracted parasitics and a new route (runs/eco.rst) |
 | `make signoff` | every stage to GDS, then `signoff run signoff/sic.toml` and the project's own checks |
 | `make bench` | the testbench through sign-off's bench check |
 | `make phase-sim`, `make xprop-sim` | the divided-clock phase simulation and the four-state reset simulation |
@@ -112,7 +112,7 @@ reset, in Icarus) pass. `scripts/scan_shift_sim.sh` shifts a pattern
 through all eight chains of the final netlist in Verilator and passes.
 Sign-off's gatesim runs every bench run on the final netlist, and equiv and
 rtl prove it equal to the synthesized netlist and to the RTL
-(runs/clock_htree.rst, "Sign-off of the fifth route"). `scripts/clock_report.sh` gives insertion
+(runs/clock_htree.rst, "ECO round H and its sign-off"). `scripts/clock_report.sh` gives insertion
 delay, skew per domain and crossing skew with pessimism credit per clock
 pair, one corner a session; its credit agrees with the timer's on every
 path end.
@@ -120,27 +120,22 @@ path end.
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure (runs/clock_htree.rst,
-"Sign-off of the fifth route"):
+"ECO round H and its sign-off"):
 
-- clk_core insertion delay: 372.6 ps at SS against the 350 ps target. Three
+- clk_core insertion delay: 373.0 ps at SS against the 350 ps target. Three
   trees have missed it: the stock tree (369.6 ps), the binary H-tree
-  (369.3 ps on its fourth route, the best; 372.6 ps on the signed-off fifth)
+  (369.3 ps on its fourth route, the best; 373.0 ps on the signed-off fifth)
   and a four-way H-tree (`HTREE_FANOUT=4`, 380.8 ps against the binary
   tree's 374.6 ps at global route). The about 330 um of M5 and M6 wire from
   the southwest pin to the farthest tap limits it, not the number of
   buffers. Not tried: wider wires on M6 and M7, which only an extraction
   after detailed routing would judge.
-- Skew within clk_d4: -81.6 ps at SS against 80, on one setup path with
-  1,977 ps of slack, whose launch branch passes two ICGx4 gates with about
-  52 ps of output slew (`u_div_d4_blend.u_icg_r9_2`,
-  `u_blend.g_tap[0].u_shadow_gate.u_icg`); on the fourth route it was
-  -74.6 ps. Sizing up the gates of such a branch as an ECO round is the
-  next step; it is not built.
 
 The stock tree stays as `make CLOCK_TREE=stock`; its own signed-off
 database (runs/eco.rst) missed crossing skew on the clk_d4 pairs (158.2 ps),
 skew within clk_core and clk_d4 (128.7 and 137.2 ps) and clk_d4 insertion
-(507.1 ps).
+(507.1 ps). That database was made with seven ECO rounds; a stock rebuild
+now runs round H as well.
 
 Known weaknesses of the flow (runs/eco.rst, runs/clock_htree.rst):
 - The hold stages before routing read the SDC before their parasitics and
@@ -149,8 +144,14 @@ Known weaknesses of the flow (runs/eco.rst, runs/clock_htree.rst):
 - An ECO round's route of its touched nets can stop on a pin without an
   access point (DRT-1231), always a register's scan pin in these runs, and
   the round then routes every net again: in the signed-off run, rounds A to
-  C did so (30 to 60 minutes each; round B left 39 violations and round C
-  1,003, which round D's touched-net route cleared).
+  C did so (30 to 60 minutes each; round A left 137 violations, round B 39
+  and round C 1,003, which round D's touched-net route cleared). Round H's route
+  retries such a stop with the named pins' nets routed again
+  (`ECO_ACCESS_RETRY`); tried on round B's inputs, the retry routed without
+  a second stop but ended with the same 39 violations as the full route,
+  on a start that carried round A's 137 (runs/eco.rst).
+- Hold at FF came out at +8.2 ps after round H, under the ECO's 12 ps
+  margin, on a scan path that its sessions had read at 12 ps or more.
 - Round C's edits on the stock tree came from an earlier form of the
   electrical step, so a stock rebuild does not repeat that round exactly.
 - One route step ended with an unexplained Tcl error after its database
