@@ -21,7 +21,7 @@ OPENROAD := openroad -no_splash -exit
 STAGES := floorplan global-place place cts hold route eco finish
 
 .PHONY: all synth units floorplan global-place place cts hold route finish eco views signoff early \
-        check-floorplan layout-checks bumps ci bench model-test phase-sim xprop-sim scan-sim clock-report netlist clean $(addprefix redo-,$(STAGES))
+        check-floorplan layout-checks bumps ci bench model-test phase-sim xprop-sim scan-sim clock-report netlist record clean $(addprefix redo-,$(STAGES))
 
 all: finish
 
@@ -253,16 +253,22 @@ ci:
 	$(call timed,macros and grid,$(MAKE) layout-checks)
 	$(call timed,floorplan check,$(MAKE) check-floorplan)
 
-# every check runs, and the target fails if any of them failed
+# every check runs, and the target fails if any of them failed; sign-off
+# compares its figures with the committed record in runs/signoff.csv
 signoff: finish views
 	status=0; \
-	signoff run $(CONFIG) --record || status=1; \
+	signoff run $(CONFIG) -j 8 || status=1; \
 	$(MAKE) check-floorplan PLACED=$(BUILD)/6_final.odb || status=1; \
 	$(MAKE) phase-sim || status=1; \
 	$(MAKE) xprop-sim || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) clock-report || status=1; \
 	exit $$status
+
+# rewrites runs/signoff.csv from the built database; run on purpose after a
+# result changes, and commit the record with the reason
+record: $(BUILD)/6_final.odb
+	signoff run $(CONFIG) --record --out build/signoff-record -j 8
 
 clean:
 	rm -rf $(BUILD)

@@ -68,7 +68,8 @@ machine's `signoff` command; only its `SIGNOFF PASS` verdict is signed off.
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the model's tests, synthesis to global placement, the early constraint checks and the floorplan check |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `hold`, `route`, `eco`, `finish` | one flow stage each, each saving a database under `build/sic/`; `hold` is four sessions, func and shift mode at SS and FF; `eco` is eight rounds of ECO on the routed database, each of sessions of one mode and corner on extracted parasitics and a new route (runs/eco.rst) |
-| `make signoff` | every stage to GDS, then `signoff run signoff/sic.toml` and the project's own checks |
+| `make signoff` | every stage to GDS, then `signoff run signoff/sic.toml`, which compares the figures with the record in `runs/signoff.csv`, and the project's own checks |
+| `make record` | `signoff run signoff/sic.toml --record` on the built database: rewrites that record; run only after a result changes on purpose |
 | `make bench` | the testbench through sign-off's bench check |
 | `make phase-sim`, `make xprop-sim` | the divided-clock phase simulation and the four-state reset simulation |
 | `make scan-sim`, `make clock-report` | the scan shift simulation and the clock report on the final database |
