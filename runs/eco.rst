@@ -299,9 +299,10 @@ clock's mean arrival. On ``5_8_eco`` six gates had registers 23 to 40 ps
 late and the next one 9 ps, so the bound lies in that gap.
 
 First try, not kept: the six gates sized up to ICGx8DC, the largest gate,
-without a trial. Once routed, the clock report read -84.6 ps for the same
-path, and clk_core insertion 377.9 ps against 372.6 before. The DC gates'
-clock pins take 5.9 fF against 2.2 for ICGx4 and ICGx5 (the SS Liberty), so
+without a trial. Once routed (0 violations), the clock report read -84.6 ps
+for the same path, and clk_core insertion 377.9 ps against 372.6 before.
+The DC gates' clock pins take 5.9 fF against 2.2 for ICGx4 and ICGx5 (the
+SS Liberty), so
 ``u_div_d4_blend.u_icg_r9_2``, itself sized to ICGx8DC, drove 39.2 fF
 against 17.6 and its edge slowed from 51.6 to 60.8 ps, and the shadow gate
 then took 61.0 ps against 37.2. The flow was set back to round G's
