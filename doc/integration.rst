@@ -15,7 +15,7 @@ Clocks and phase
    * - Clock
      - Pin
      - Frequency
-     - Insertion delay at the registers (SS)
+     - Insertion target at the registers (SS)
    * - clk_core
      - ``clk_core``, southwest corner
      - 1062.5 MHz
@@ -34,9 +34,11 @@ Clocks and phase
      - 350 ps
 
 The insertion delays are targets that match the neighbouring blocks, not
-upper limits. A tree that comes out earlier than its target is padded to it,
-because a port register that clocks early against a neighbour moves the
-hold and setup margins of the paths between the blocks.
+upper limits. Every register on a port path must lie at SS within 40 ps
+below its clock's target, and no register above it (specification, Clock
+structure). A port register that clocks early against a neighbour moves
+the hold and setup margins of the paths between the blocks. The signed-off
+database does not meet this yet, as the next section shows.
 
 ``sync_pulse`` is sampled on clk_core with an input delay of 380 ps. If c is
 the clk_core edge that samples it high, clk_d2 rises on clk_core edges
@@ -51,6 +53,126 @@ restart point. Transmit and receive samples are numbered from it, and the
 boundary sample index restarts at 0 there. The scheduler must count its
 boundary indices from the same pulse and send messages for the new count
 only after it.
+
+Clock insertion as built
+------------------------
+
+The insertion delay is measured from the clock's source port, the
+``clk_core`` pin for the divided clocks, to the clock pins of the registers
+and memories. The figures are from the clock report on the signed-off
+database of commit ff2eaa7 (runs/clock_htree_route5h.txt), in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Count
+     - SS min / mean / max
+     - FF min / mean / max
+     - Target at SS
+   * - clk_core
+     - registers
+     - 2,378
+     - 314.2 / 333.7 / 373.0
+     - 214.6 / 226.6 / 252.7
+     - 350, missed
+   * - clk_d2
+     - registers
+     - 38
+     - 305.6 / 328.7 / 339.9
+     - 208.1 / 221.6 / 227.1
+     - 420
+   * - clk_d4
+     - registers
+     - 8,071
+     - 314.5 / 342.5 / 370.6
+     - 213.6 / 231.4 / 252.2
+     - 420
+   * - clk_d4
+     - memories
+     - 6
+     - 316.2 / 331.8 / 351.6
+     - 220.5 / 228.7 / 246.5
+     - 420
+   * - clk_fab
+     - registers
+     - 94
+     - 334.8 / 336.7 / 338.0
+     - 185.3 / 187.2 / 188.5
+     - 350
+
+The latest clk_core register is 23.0 ps above its target. Every clk_d2 and
+clk_d4 register lies below the band of 380 to 420 ps, so a neighbour built
+to the targets sees this block's divided-clock port registers early. The
+clk_fab registers lie within their band. The clock tree is being changed to
+pad the port-register branches into their bands and to bring clk_core
+within its target.
+
+Insertion at the port registers
+-------------------------------
+
+This table is not yet filled. Its figures will come from a per-interface
+section of the clock report that is still to be written, and no figure is
+given here until that report has run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Band at SS
+     - SS min / mean / max
+     - FF min / mean / max
+   * - Sync
+     - ``sync_pulse``
+     - clk_core
+     - 310 to 350
+     - not yet reported
+     - not yet reported
+   * - Transmit reference
+     - ``tx_data``, ``tx_valid``
+     - clk_d2
+     - 380 to 420
+     - not yet reported
+     - not yet reported
+   * - Receive
+     - ``rx_data``, ``rx_valid``
+     - clk_d4
+     - 380 to 420
+     - not yet reported
+     - not yet reported
+   * - Residual
+     - ``res_data``, ``res_valid``
+     - clk_d4
+     - 380 to 420
+     - not yet reported
+     - not yet reported
+   * - Scheduler
+     - ``sched_data``, ``sched_valid``, ``sched_ready``
+     - clk_d4
+     - 380 to 420
+     - not yet reported
+     - not yet reported
+   * - Control
+     - ``ahb_*``
+     - clk_fab
+     - 310 to 350
+     - not yet reported
+     - not yet reported
+
+Pins
+----
+
+Every placed pin, with its side, layer and offset from the southwest
+corner of the die, is listed in the pin table (Antigorite-SIC pin table).
+That document is generated from the database by ``scripts/pin_table.tcl``
+(``make pins``) and gives the run that it was made from. The pin ranges of
+each interface and their reasons are in the specification (Floorplan,
+Pins). The bits of a bus are placed in the order of their names (0, 1, 10,
+11 and so on, reversed on some buses), not in bit order, and the pin table
+lists that order.
 
 Stream alignment
 ----------------
@@ -81,8 +203,86 @@ Reset sequence
 Power
 -----
 
-The static IR-drop limit of 2% per rail is assessed with each rail fed from
-the chip's bump pads, taken as 16 um pads at a 50 um pitch for each rail and
-modelled as points along the M9 strap under each pad. The limit is the
-block's share. The drop of the chip-level grid between the bumps and the
-block's M9 straps comes on top and is the chip's to budget.
+The block has one VDD and one VSS pin, each made of 19 straps on M9 that
+run across the core from south to north (pin table, Supply pins). On the
+workload at TT (0.70 V) it draws 34.08 mW, which is 48.7 mA through each
+rail. That figure counts each memory's Liberty power plus the statement of
+work's 3 mW for each 64x256 memory and 1.5 mW for each 64x64 memory. The
+figures are from the sign-off of the signed-off database of commit ff2eaa7.
+
+The static drop limit of 2% per rail runs from the bump to the cell, and in
+a hierarchy the levels share it, since their drops add. Sign-off measures
+the block's share from the chip's bump pads, taken as 16 um pads at a 50 um
+pitch for each rail and modelled as points along the M9 strap under each
+pad (specification, Bump model). The chip's grid, from the bumps down to
+the block's M9 straps, may take what the block leaves of the limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's drop
+     - Left for the chip's grid
+   * - VDD
+     - 1.57%
+     - 0.43% (3.0 mV)
+   * - VSS
+     - 1.82%
+     - 0.18% (1.24 mV)
+
+These shares hold for bumps at least as dense as the model, and at the
+workload's power. A chip with fewer or farther bumps over the block raises
+the block's own drop, which must then be assessed again with the chip's
+bump positions.
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off views under ``build/sic/views`` from the
+final database, in one OpenROAD run at SS and one at FF. The final
+database, its netlist, its parasitics and the GDS are made by ``make
+finish``. The list of views is being extended. The views marked below as
+being added are not written yet, and the netlist file names may change when
+the netlist without physical-only cells is added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File under ``build/sic/views``
+     - Made by
+   * - Layout, GDS
+     - ``sic.gds``
+     - ``make finish`` streams ``build/sic/6_final.gds``, and ``make
+       views`` copies it
+   * - Abstract LEF
+     - ``sic.lef``
+     - ``make views``, SS run
+   * - Liberty at SS
+     - ``sic_ss.lib``
+     - ``make views``, SS run
+   * - Liberty at FF
+     - ``sic_ff.lib``
+     - ``make views``, FF run
+   * - Netlist with physical-only cells (fill, decap, tap)
+     - ``sic.v`` at present
+     - ``make views``, SS run
+   * - Netlist without physical-only cells
+     - being added
+     - ``make views``, SS run
+   * - Parasitics, SPEF
+     - ``sic.spef``
+     - ``make finish`` extracts ``build/sic/6_final.spef``, and ``make
+       views`` copies it
+   * - SDC, functional and shift mode
+     - ``sic_func.sdc``, ``sic_shift.sdc``
+     - ``make views`` copies ``constraints/``
+   * - Manifest
+     - being added
+     - ``make views``
+
+The Liberty models are written with ideal input drivers, because the model
+would otherwise count the driving cell of the clock port into every arc.
+Each SDC sources the sign-off command's ``sdc.tcl`` to place its port
+budgets at the mean clock arrival of the registers, so it can be read only
+where that file is installed.

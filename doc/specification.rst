@@ -473,3 +473,678 @@ any bounded number of cycles, and must complete an access that starts while
 its other work is busy (the bank within 1 cycle, P reads after at most one
 update and one requested P initialisation).
 A unit's ``cfg_done`` and ``cfg_error`` are low while it is not selected.
+
+Floorplan
+---------
+
+The block is a rectangle of 1.6:1, long side east-west. Its core is sized
+so that the synthesized cells and the six macros fill 54% of it, and is then
+rounded up to whole sites (0.054 um) and rows (0.27 um). The die adds a
+margin of 2.16 um, eight rows, on every side. The figures below are from the
+floorplan stage, the floorplan check and the sign-off of the signed-off
+database of commit ff2eaa7.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Synthesized cell area, as read by the floorplan stage
+     - 14,372.4 um2
+   * - Macro area, 2 x (33.25 x 46.80 um) and 4 x (8.36 x 28.00 um)
+     - 4,048.5 um2
+   * - Core area at 54%
+     - at least 34,112.8 um2
+   * - Core width, (1.6 x area)^0.5 in whole sites
+     - 233.658 um, 4,327 sites
+   * - Core height, width / 1.6 in whole rows
+     - 146.070 um, 541 rows
+   * - Core
+     - 233.66 x 146.07 um, 34,130.4 um2, 54.0% at the start
+   * - Die
+     - 237.98 x 150.39 um, 35,789.5 um2
+   * - Placed utilization of the signed-off database
+     - 59.8%: 16,358.7 um2 of cells (fill, decap and tap cells not
+       counted) and the macros
+   * - SLVT cells of the signed-off database
+     - 25,309 of 117,702 cells, 21.5% (limit 35%)
+
+The placed utilization is higher than the starting one because the scan
+flip-flops replace the plain ones after the floorplan and the clock tree,
+repair and ECO add buffers and delay cells.
+
+Macros
+~~~~~~
+
+The macros are placed from the data flow. The active set and the operand
+selects run along the north side of the kernel in the centre of the core,
+so the two bank memories stand flush north at the centre, directly above
+them. They face each other across a channel of 24 um that holds the bank's
+read registers, the staging buffer and the blender. The RLS engine fills the
+east of the core and the south of the centre beside the kernel, and its four
+P memories stand at the east edge in two pairs beside it, one flush south
+and one flush north, each pair facing a channel of 12 um. The memory pins are on M4, a horizontal layer, so each
+memory is R0 (pins on its west edge) or MY (pins on its east edge), turned
+so that its pins face its channel. The write masks of the P memories are
+tied high.
+
+.. list-table:: Macros in the signed-off database of commit ff2eaa7 (um from the southwest corner of the die)
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Orientation
+     - Lower left
+     - Upper right
+     - Pins face
+   * - ``u_bank.u_ram0.u_macro``
+     - fakeram7_64x256
+     - MY
+     - 73.739, 101.424
+     - 106.989, 148.224
+     - east
+   * - ``u_bank.u_ram1.u_macro``
+     - fakeram7_64x256
+     - R0
+     - 130.989, 101.424
+     - 164.239, 148.224
+     - west
+   * - ``u_rls.u_p0.u_macro``
+     - fakeregfile_64x64
+     - MY
+     - 207.098, 2.160
+     - 215.458, 30.160
+     - east
+   * - ``u_rls.u_p1.u_macro``
+     - fakeregfile_64x64
+     - R0
+     - 227.458, 2.160
+     - 235.818, 30.160
+     - west
+   * - ``u_rls.u_p2.u_macro``
+     - fakeregfile_64x64
+     - MY
+     - 207.098, 120.192
+     - 215.458, 148.192
+     - east
+   * - ``u_rls.u_p3.u_macro``
+     - fakeregfile_64x64
+     - R0
+     - 227.458, 120.192
+     - 235.818, 148.192
+     - west
+
+A flush-north memory is rounded down to the M4 track grid, so its top edge
+lies up to 0.04 um below the core edge.
+
+Channels and keep-outs
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every macro has a halo of 2 um, in which no row and no tap cell is placed.
+A soft placement blockage 4 um wide covers the strip in front of each
+macro's pin edge, over the macro's height and its halo, so that only
+buffers enter it and the M4 pins stay reachable. Each RLS channel is a soft
+blockage over its whole 12 um width, from the core edge to the halo of its
+memories. The bank channel keeps its middle 16 um open for the bank logic.
+
+Regions
+~~~~~~~
+
+Each unit is seeded in a region sized from its synthesized cell area at a
+density 5% above the design's own, and the global placer spreads it from
+there without a fence. The regions follow the data flow from west to east.
+The RLS engine needs more than the east column, so its region continues
+west under the bank. The figures are from the global placement of the
+signed-off database's build.
+
+.. list-table:: Regions (um from the southwest corner of the die)
+   :header-rows: 1
+
+   * - Units
+     - Box, lower left to upper right
+     - Cells
+     - Cell area (um2)
+     - Density
+   * - classifier, control
+     - 2.2, 58.7 to 38.4, 148.2
+     - 12,151
+     - 1,778.0
+     - 0.55
+   * - transmit input
+     - 2.2, 2.2 to 2.2, 56.7
+     - 8
+     - 1.5
+     - 0.60
+   * - basis generator
+     - 4.2, 2.2 to 38.4, 56.7
+     - 7,945
+     - 1,120.5
+     - 0.60
+   * - bank, blender
+     - 40.4, 84.2 to 166.2, 148.2
+     - 11,287
+     - 1,583.9
+     - 0.36
+   * - scheduler interface
+     - 168.2, 142.2 to 205.1, 148.2
+     - 877
+     - 122.5
+     - 0.55
+   * - receive path
+     - 225.5, 32.2 to 235.8, 118.2
+     - 3,558
+     - 484.7
+     - 0.55
+   * - RLS engine
+     - 168.2, 2.2 to 223.5, 140.2 and 87.9, 2.2 to 166.2, 82.2
+     - 54,955
+     - 7,355.4
+     - 0.55
+   * - kernel filter
+     - 40.4, 2.2 to 85.9, 82.2
+     - 15,174
+     - 2,229.7
+     - 0.61
+
+Logic cells take the unit of the registers that they feed, because flat
+synthesis keeps only register names. The transmit input region is a strip
+along the west edge, since that unit has only 8 cells of its own.
+
+Pins
+~~~~
+
+Each interface has its pins on the edge beside the units that serve it.
+Pins on the west and east edges are on M4, and pins on the north and south
+edges on M5. The west and east ranges are the span between the two P
+memory pairs, and the north ranges run beside the bank memories, each 2 um
+clear of the memories' halos.
+
+.. list-table:: Pin regions (um from the southwest corner of the die, along the edge)
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Edge
+     - Range
+     - Layer
+   * - Clock and sync
+     - ``clk_core``, ``sync_pulse``, in that order
+     - south
+     - 2.16 to 6.16
+     - M5
+   * - Reset and test
+     - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - 10.16 to 118.99 (core centre)
+     - M5
+   * - Transmit reference
+     - ``tx_data``, ``tx_valid``
+     - west
+     - 34.16 to 116.23
+     - M4
+   * - Receive and residual
+     - ``rx_data``, ``rx_valid``, ``res_data``, ``res_valid``
+     - east
+     - 34.16 to 116.23
+     - M4
+   * - Scheduler
+     - ``sched_data``, ``sched_valid``, ``sched_ready``
+     - north, between the bank and the north P memories
+     - 168.24 to 203.10
+     - M5
+   * - Control
+     - ``clk_fab``, ``ahb_*``
+     - north, west of the bank
+     - 2.16 to 69.74
+     - M5
+
+The placed offset of every pin is in the pin table, a document generated
+from the database.
+
+Power grid
+----------
+
+The grid is a mesh of VDD and VSS rails and straps, and the block pins of
+both rails are its M9 straps. Signal routing uses M2 to M7, and M8 and M9
+carry only power.
+
+.. list-table:: Grid layers (um)
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Use
+     - Width
+     - VDD to VSS spacing
+     - Pitch
+   * - M1, M2
+     - along the rows
+     - rails on the cell rows
+     - 0.018
+     - one row
+     - 0.54
+   * - M5
+     - vertical
+     - straps over the rows
+     - 0.120
+     - 0.072
+     - 5.4
+   * - M6
+     - horizontal
+     - straps over the rows
+     - 0.288
+     - 0.096
+     - 5.4
+   * - M7
+     - vertical
+     - mesh
+     - 0.544
+     - 0.448
+     - 10.8, and 5.4 over the memory pairs
+   * - M8
+     - horizontal
+     - mesh
+     - 2.0
+     - 1.6
+     - 10.8
+   * - M9
+     - vertical
+     - mesh and block pins
+     - 2.0
+     - 1.6
+     - 12.5
+
+The rails connect to M5 through M2, and every pair of layers from M5 up is
+connected. The via arrays between M6 and M7 and between M8 and M9 are given
+a cut pitch of 0.078 and 0.114 um, because the default arrays break the
+kit's cut spacing rules. M8 and M9 take the widest strap that the grid
+generator accepts (2 um) at half the pitch of the first grid, 2.5 times its
+conductance, because the first grid dropped more than the limit at the
+north-east P memories. The memories draw most of the current, so each
+memory pair has its own grid that halves the M7 pitch over it and reaches
+the memories' M4 pins through M5.
+
+Bump model
+~~~~~~~~~~
+
+Sign-off feeds each rail at the chip's bump pads, taken as 16 um pads at a
+50 um pitch for each rail. The VDD array lies over the first pair of M9
+straps, and the VSS array is offset from it by half a pitch in both
+directions. Each pad is modelled as three feed points 6 um apart along the
+M9 strap of its rail under it. On this die that gives 15 VDD pads (45
+points) and 10 VSS pads (30 points). The points are generated from the
+floorplan by ``make bumps`` and stand in the sign-off configuration.
+
+IR budget
+~~~~~~~~~
+
+The static drop is limited to 2% of the supply on each rail, and is
+assessed at TT (0.70 V) with the power of the workload, so the limit is
+14.0 mV. The analysis adds the statement of work's macro power, 3 mW for
+each 64x256 memory and 1.5 mW for each 64x64 memory (12 mW in all), to each
+memory's own Liberty power (7.93 mW), so the memories count 19.93 mW of the
+34.08 mW. The figures are from the sign-off of the signed-off database of
+commit ff2eaa7.
+
+.. list-table:: Static IR drop at TT, 34.08 mW
+   :header-rows: 1
+
+   * - Rail
+     - Limit
+     - Worst drop
+   * - VDD
+     - 14.0 mV (2%)
+     - 11.0 mV (1.57%)
+   * - VSS
+     - 14.0 mV (2%)
+     - 12.76 mV (1.82%)
+
+The drop is measured from the modelled bumps, so it is the block's own
+share of the limit. The integration notes give the share that is left for
+the chip.
+
+Clock structure
+---------------
+
+clk_core enters at the southwest corner and reaches every register through
+a placed trunk, a placed H-tree and regional taps. The launch and capture
+paths of every crossing then share the clock path from the pin down to a
+tap, and only the two cells and the leaf tree below the tap are their own
+("Clock-Path Variation and Pessimism Removal", What the review looks for).
+
+.. list-table:: Parts of the clock tree
+   :header-rows: 1
+
+   * - Part
+     - Built as
+   * - Trunk
+     - north from the clk_core pin to the height of the core centre, then
+       east to the centre, about 188 um; a BUFx12f at the pin and at most
+       every 50 um, four in all
+   * - H-tree
+     - binary from the core centre, its levels alternating between x and y,
+       over a grid of 4 x 4 regions of 58.4 x 36.5 um; 15 branch buffers
+       (BUFx12f)
+   * - Taps
+     - a BUFx12f at the centre of each region; a region whose centre a
+       macro covers is split at the macro's centre into a west and an east
+       part, each with a tap at the free point nearest its loads; 20 taps
+   * - First stage below a tap
+     - clk_core: a core buffer (BUFx4f, BUFx8 or BUFx12f for up to 4, 8 or
+       more loads); divided clocks: the region's clone of a divider gate
+       (ICGx2, ICGx4 or ICGx8DC for the same load counts)
+   * - Second stage
+     - a functional clock gate or a leaf buffer, sized by its reach to the
+       farthest load (up to 10 um, up to 25 um, beyond)
+   * - Leaf trees
+     - built by the tree builder inside one region, clusters of 16 sinks
+       within 30 um, BUFx4, BUFx8 and BUFx12
+   * - Routing
+     - trunk and H-tree nets (19) with a non-default rule of double spacing
+       on M5 and M6 at the default width; every clock net on M4 to M7
+   * - clk_fab
+     - a tree of its own from the north-edge pin, behind the shift-mode
+       clock mux; delay cells ahead of the mux bring its mean arrival to
+       the clk_core mean
+
+The buffers and gates of the tree are SLVT, and the delay cells that even
+its leaves are not. The counts are those of the signed-off database of
+commit ff2eaa7. Double width on M5 and M6 left violations at the jogs of an
+H-tree net after detailed routing, so only the spacing is doubled.
+
+Every clock gate is cloned per region of its loads, so that each region's
+registers hang below gates of their own region. A divider gate gets a clone
+in every region that it reaches, and no functional gate hangs on a divider
+gate of another region. A functional gate gets a clone where a region holds
+8 loads or more (fewer loads go to the nearest clone) and on each side of a
+covering macro, and a clone drives at most 12 clock gates. Every register is
+therefore two cells below its tap:
+
+* clk_core, free: tap, core buffer, core leaf buffer, leaf tree.
+* clk_core, gated: tap, core buffer, functional gate, leaf tree.
+* divided, free: tap, divider gate, divided leaf buffer, leaf tree.
+* divided, gated: tap, divider gate, functional gate, leaf tree.
+
+clk_d2 and clk_d4 are generated clocks on the outputs of their divider gates
+and all their clones. After the tree, every leaf (the registers below one
+second-stage cell) more than 20 ps from its clock's mean arrival at SS is
+evened: a late leaf loses the root buffer of its leaf tree where that
+brings it nearer, and an early leaf gets a delay cell. The crossing
+evening then gives every early leaf of crossing registers a delay cell
+that brings it within 20 ps of the clk_core mean at SS.
+
+Insertion and skew budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Insertion budget at SS (ps)
+   :header-rows: 1
+
+   * - Segment
+     - clk_core
+     - clk_d4
+   * - Trunk, southwest pin to the core centre
+     - 70
+     - 70
+   * - H-tree, centre to tap
+     - 100
+     - 100
+   * - Divider gate
+     -
+     - 35
+   * - Below the tap, functional gates and leaf tree
+     - 130
+     - 150
+   * - At the registers
+     - 300
+     - 355
+   * - Target
+     - 350
+     - 420
+
+clk_d2 takes the same path as clk_d4 and has the same target. clk_fab has
+a target of 350 ps. Skew within each domain is limited to 80 ps after
+pessimism credit, on every clock.
+
+The insertion delays match the neighbouring blocks, so they are targets
+with a band, not ceilings. Every register on a port path lies at SS within
+the band [target - 40 ps, target] of its clock, and no register of the
+clock lies above the target.
+
+.. list-table:: Insertion bands at SS (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Target
+     - Band of the port registers
+   * - clk_core, clk_fab
+     - 350
+     - 310 to 350
+   * - clk_d2, clk_d4
+     - 420
+     - 380 to 420
+
+The width of the band comes from the 80 ps skew limit. Two blocks built to
+the same band stay within 40 ps of each other at the registers between
+them, which leaves the other 40 ps of the limit for on-chip variation and
+placement spread. The port budgets need the band as well. Sign-off counts
+them from the mean arrival at the port registers, and a neighbour counts
+its own the same way, so the two budgets of a path between the blocks
+refer to clock edges as far apart as the two means. With both means in the
+band, that is at most 40 ps. A tree that comes out early is padded at the
+root of its port-register branches, and the stage behind a padded port
+register moves with it where the skew limit needs it.
+
+The clock tree is being changed. The port-register branches are being
+padded into their bands, and the clk_core trunk is being reworked to bring
+clk_core within its target. The parts above are the signed-off tree, and
+the figures that it gives are in the table under As built.
+
+Crossing budget
+~~~~~~~~~~~~~~~
+
+With derates of 0.95 early and 1.05 late, the timer charges 10% of a clock
+path's delay between launch and capture. The part of the path that launch
+and capture share is credited back, and only 10% of the unshared part
+remains ("Clock-Path Variation and Pessimism Removal", Worked example). The
+budget for every crossing register pair is:
+
+.. list-table:: Crossing budget at SS (ps)
+   :header-rows: 1
+
+   * - Part
+     - Budget
+   * - Difference of the two clocks' mean arrival at the crossing
+       registers, after the crossing evening
+     - 30
+   * - Variation, 5% on each of two unshared paths of about 150 ps
+     - 15
+   * - Placement spread of the registers within their leaves
+     - 15
+   * - Total
+     - 60
+   * - Limit, skew after credit
+     - 80
+
+The credit is 10% of the shared path, the trunk, the H-tree and the tap.
+The credits of 16.6 to 31.0 ps at SS in the table below correspond to about
+170 to 310 ps of shared path.
+
+As built
+~~~~~~~~
+
+This table holds the figures of the clock tree as built, each marked with
+its run. "Signed off" is the clock report on the signed-off database of
+commit ff2eaa7 (runs/clock_htree_route5h.txt). "Fourth route" is the
+clk_core path of register ``est_index[0]`` on the fourth route of the
+H-tree (runs/clock_htree.rst, "Fourth route"). Skew figures are after
+credit, setup side / hold side, in ps. The report reads the 2,000 worst
+setup and hold ends of clk_core and clk_d4, not every register pair. The
+insertion delays per clock at SS and FF are in the integration notes
+(Clock insertion as built).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+     - Run
+   * - Trunk, port and four buffers
+     - 80.7
+     -
+     - 70
+     - Fourth route
+   * - H-tree, four levels
+     - 120.2
+     -
+     - 100
+     - Fourth route
+   * - Tap
+     - 22.5
+     -
+     -
+     - Fourth route
+   * - Core buffer, functional gate, leaf tree (two levels) and last wire
+     - 31.1 + 23.6 + 57.0 + 14.2
+     -
+     - 130
+     - Fourth route
+   * - Skew within clk_core
+     - -67.7 / 58.1
+     - -44.4 / 44.4
+     - 80
+     - Signed off
+   * - Skew within clk_d2
+     - -27.1 / 40.4
+     - -17.9 / 22.3
+     - 80
+     - Signed off
+   * - Skew within clk_d4
+     - -62.5 / 53.2
+     - -43.4 / 33.2
+     - 80
+     - Signed off
+   * - Skew within clk_fab
+     - -7.2 / 7.5
+     - -5.4 / 5.6
+     - 80
+     - Signed off
+   * - Crossing clk_d2 to clk_core (credit)
+     - 44.8 (31.0)
+     - 27.7 (20.6)
+     - 80
+     - Signed off
+   * - Crossing clk_core to clk_d2 (credit)
+     - -44.1 (31.0)
+     - -27.2 (20.6)
+     - 80
+     - Signed off
+   * - Crossing clk_core to clk_d4 (credit)
+     - -66.2 (16.6)
+     - -42.3 (10.9)
+     - 80
+     - Signed off
+   * - Crossing clk_d4 to clk_core (credit)
+     - -65.6 (21.5)
+     - -41.6 (14.5)
+     - 80
+     - Signed off
+   * - No register above its clock's target
+     - missed by clk_core
+     -
+     - target
+     - Signed off
+   * - Port registers in their band
+     - not yet reported per interface
+     -
+     - band
+     - still to run
+
+Every skew and crossing figure of the signed-off database meets its
+limit, and clk_core misses its insertion target. On the fourth route the
+clk_core trunk and H-tree took 201 ps, where the plan gives them 170 ps.
+
+Timing budgets
+--------------
+
+Each port budget is the delay outside the block, counted from the mean
+clock arrival at the registers of its clock: the SDC takes the register
+nearest the mean as the reference pin. The window is the time that the
+block has between the port and its register: the clock period less the
+budget and the setup uncertainty. It holds the path inside the block, the
+register's setup time or clock-to-output delay, and the register's offset
+from its clock's mean arrival.
+
+.. list-table:: Port budgets and windows at SS (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Period
+     - Budget
+     - Setup uncertainty
+     - Window
+   * - ``sync_pulse`` in
+     - clk_core
+     - 941.18
+     - 380
+     - 30
+     - 531.2
+   * - ``scan_in`` in, ``scan_out`` out (func)
+     - clk_core
+     - 941.18
+     - 400
+     - 30
+     - 511.2
+   * - ``tx_data``, ``tx_valid`` in
+     - clk_d2
+     - 1882.35
+     - 850
+     - 50
+     - 982.4
+   * - ``rx_data``, ``rx_valid`` in
+     - clk_d4
+     - 3764.71
+     - 1500
+     - 90
+     - 2174.7
+   * - ``res_data``, ``res_valid`` out
+     - clk_d4
+     - 3764.71
+     - 1880
+     - 90
+     - 1794.7
+   * - ``sched_data``, ``sched_valid`` in, ``sched_ready`` out
+     - clk_d4
+     - 3764.71
+     - 2070
+     - 90
+     - 1604.7
+   * - ``ahb_*`` in and out
+     - clk_fab
+     - 5000
+     - 2500
+     - 150
+     - 2350.0
+   * - every port but the clocks and ``test_mode`` (shift)
+     - clk_core
+     - 10000
+     - 4000
+     - 30
+     - 5970.0
+
+The scheduler's ready output takes the budget of its input, because it
+crosses the die on the same route. Every minimum delay is 0 and the hold
+uncertainty is 10 ps on every clock, so at every corner each port path
+must also be longer than 10 ps plus the register's hold time and its offset
+above the mean. The budgets assume a BUFx4_ASAP7_75t_R driving each input and 4 fF on
+each output. ``rst_n`` has no budget in func: it is bounded to 900 ps
+without clock latency, because it reaches only the first stages of the
+reset synchronizers.
+
+Every mode is timed with derates of 0.95 early and 1.05 late on cell and
+net delays. The memories have a typical view only, so their cell delays
+take 0.90 early and 1.10 late, and their timing checks 1.10 late. Paths
+into and out of the memories rest on that typical model, and their slack
+is an estimate.
