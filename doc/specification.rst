@@ -432,6 +432,13 @@ division by lambda. The reciprocal is a
 restoring division, one quotient bit per cycle. Every update of P reads the
 P written by the one before.
 
+``RLS_P_INIT`` takes any Q8.24 value. A negative value makes P negative
+definite, so den is negative and clamps to 2^20, sh is 19 and r is
+2^17 - 1. The gain k and the P correction T can then exceed 2^33 before they
+saturate, and they saturate as the formulas above state. The testbench case
+``rls_overflow`` writes -2^31, -2^29 and -2^28 and checks all of P after one
+update on a full-scale regressor.
+
 P is set to P_INIT times the identity after reset and on a restart command
 (``RLS_CONTROL``), which takes TAPS * TAPS / 4 clk_d4 cycles. No update
 starts before that finishes. The longest update, in clk_d4 cycles from the

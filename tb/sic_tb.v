@@ -96,6 +96,7 @@ module sic_tb;
     );
 
     // case files
+    reg [8*40-1:0]  case_name;
     reg [8*40-1:0]  test_name;
     reg [8*128-1:0] path;
     reg [31:0] meta       [0:15];
@@ -120,6 +121,10 @@ module sic_tb;
     integer run_flags;
     integer rx_latency_expected;
     integer watchdog_ns;
+
+    integer case_count;
+    integer figure_flags;
+    real    deadline;
 
     real period_ns;
     real quarter;
@@ -613,7 +618,7 @@ module sic_tb;
         end
     endtask
 
-    task finish_run;
+    task close_case;
         begin
             if (res_index != res_count) begin
                 $sformat(message, "%0d of %0d residuals seen", res_index, res_count);
@@ -625,27 +630,252 @@ module sic_tb;
             end
             if (pending_head != pending_tail)
                 fail("receive samples still without a residual at the end");
-            if (run_flags[1]) begin
-                $display("FIGURE residual_rate_pct %0d",
-                         (100 * res_cycles_in_window) / (rate_end - rate_start + 1));
-                $display("FIGURE update_cycles %0d", update_cycles);
-                $display("FIGURE taps %0d", taps);
-            end
-            if (run_flags[0]) begin
-                $display("FIGURE rx_latency_cycles %0d", rx_latency_max);
-                $display("FIGURE tx_latency_cycles %0d", tx_latency_max);
-            end
+            figure_flags = figure_flags | run_flags;
             $display("run %0s: %0d residuals, %0d messages taken, %0d script operations",
                      test_name, res_index, msg_seen, op_count);
             for (index = 1; index < 16; index = index + 1)
                 if (variant[index] != 4'd0)
                     $display("colliding rewrite %0d: the blend read the %0s set", index,
                              variant[index] == 4'd1 ? "old" : "new");
+        end
+    endtask
+
+    task finish_run;
+        begin
+            if (figure_flags[1]) begin
+                $display("FIGURE residual_rate_pct %0d",
+                         (100 * res_cycles_in_window) / (rate_end - rate_start + 1));
+                $display("FIGURE update_cycles %0d", update_cycles);
+                $display("FIGURE taps %0d", taps);
+            end
+            if (figure_flags[0]) begin
+                $display("FIGURE rx_latency_cycles %0d", rx_latency_max);
+                $display("FIGURE tx_latency_cycles %0d", tx_latency_max);
+            end
             if (errors == 0)
                 $display("BENCH PASS");
             else
                 $display("BENCH FAIL: %0d failures", errors);
             $finish;
+        end
+    endtask
+
+    // sign-off allows twelve bench runs, so a run can play a second case
+    // after its own, from a reset of the whole block
+    function [8*40-1:0] follow_on;
+        input [8*40-1:0] name;
+        begin
+            if (name == "swap_p")
+                follow_on = "rls_overflow";
+            else
+                follow_on = 0;
+        end
+    endfunction
+
+    // case files
+    task load_case;
+        input [8*40-1:0] name;
+        begin
+            test_name = name;
+            for (index = 0; index < 16; index = index + 1) begin
+                variant[index] = 4'd0;
+                meta[index]    = 32'd0;
+            end
+            $sformat(path, "tests/cases/%0s/meta.hex", test_name);
+            $readmemh(path, meta);
+            if (meta[0] != MAGIC)
+                fail("case files missing or unreadable under tests/cases");
+            tx_count    = meta[1];
+            rx_count    = meta[2];
+            res_count   = meta[3];
+            msg_count   = meta[4];
+            op_count    = meta[5];
+            rx_fill_start = meta[6];
+            fill_length   = meta[7];
+            tx_fill_start  = meta[13];
+            tx_fill_length = meta[14];
+            rate_start  = meta[8];
+            rate_end    = meta[9];
+            run_flags   = meta[10];
+            if (case_count > 0 && test_mode != run_flags[2])
+                fail("a follow-on case changes test_mode");
+            test_mode   = run_flags[2];
+            rx_latency_expected = meta[11];
+            watchdog_ns = meta[12];
+            deadline = $realtime + 1000.0 + (watchdog_ns > 0 ? watchdog_ns : 1000);
+            if (tx_count > TX_DEPTH || rx_count > RX_DEPTH || res_count > RES_DEPTH
+                    || msg_count > MESSAGE_MAX || op_count > SCRIPT_MAX)
+                fail("case larger than the bench memories");
+            $sformat(path, "tests/cases/%0s/tx.hex", test_name);
+            $readmemh(path, tx_mem, 0, tx_count - 1);
+            $sformat(path, "tests/cases/%0s/rx.hex", test_name);
+            $readmemh(path, rx_mem, 0, rx_count - 1);
+            $sformat(path, "tests/cases/%0s/res.hex", test_name);
+            $readmemh(path, res_mem, 0, res_count - 1);
+            $sformat(path, "tests/cases/%0s/alt.hex", test_name);
+            $readmemh(path, alt_mem, 0, res_count - 1);
+            $sformat(path, "tests/cases/%0s/messages.hex", test_name);
+            if (msg_count > 0)
+                $readmemh(path, msg_mem, 0, 4 * msg_count - 1);
+            $sformat(path, "tests/cases/%0s/script.hex", test_name);
+            $readmemh(path, script_mem, 0, 5 * op_count - 1);
+            case_count = case_count + 1;
+        end
+    endtask
+
+    // streams stopped and counted afresh
+    task clear_streams;
+        begin
+            streams_on    = 1'b0;
+            tx_data       = 32'd0;
+            tx_valid      = 1'b0;
+            rx_data       = 32'd0;
+            rx_valid      = 1'b0;
+            sched_data    = 32'd0;
+            sched_valid   = 1'b0;
+            cycle         = 0;
+            d2_cycle      = 0;
+            res_index     = 0;
+            msg_index     = 0;
+            msg_seen      = 0;
+            msg_driven    = 1'b0;
+            pending_head  = 0;
+            pending_tail  = 0;
+            res_cycles_in_window = 0;
+            read_mask     = 32'hFFFFFFFF;
+        end
+    endtask
+
+    // both resets with a sync pulse inside them, released bus first
+    task reset_block;
+        begin
+            ahb_check_idle = 1'b0;
+            rst_n       = 1'b0;
+            ahb_hresetn = 1'b0;
+            repeat (24) @(negedge clk_core);
+            bus_settle = test_mode ? quarter : 0.5;
+            sync_pulse = 1'b1;
+            @(negedge clk_core);
+            sync_pulse = 1'b0;
+            repeat (24) @(negedge clk_core);
+            watch_outputs = 1'b1;
+            if (res_valid !== 1'b0 || sched_ready !== 1'b0)
+                fail("res_valid or sched_ready high in reset");
+            @(negedge bus_clock);
+            ahb_hresetn = 1'b1;
+            repeat (2) @(negedge bus_clock);
+            ahb_check_idle = 1'b1;
+            @(negedge clk_core);
+            rst_n = 1'b1;
+            repeat (16) @(negedge clk_core);
+        end
+    endtask
+
+    task play_script;
+        reg ended;
+        begin
+            ended = 1'b0;
+            for (op = 0; op < op_count && !ended; op = op + 1) begin
+                op_code  = script_mem[5 * op][7:0];
+                op_flags = script_mem[5 * op][15:8];
+                op_epoch = script_mem[5 * op][19:16];
+                op_time  = script_mem[5 * op + 1];
+                op_a     = script_mem[5 * op + 2];
+                op_b     = script_mem[5 * op + 3];
+                op_c     = script_mem[5 * op + 4];
+                wait_cycle(op_time, op_flags[F_ON_TIME]);
+                case (op_code)
+                    OP_END: begin
+                        ended = 1'b1;
+                    end
+                    OP_WRITE: begin
+                        @(negedge bus_clock);
+                        ahb_transfer(1'b1, op_a[15:0], op_b, op_flags[F_SIZE] ? op_c[2:0] : 3'd2);
+                        expect_response(op_a[15:0], 1'b1);
+                    end
+                    OP_READ: begin
+                        @(negedge bus_clock);
+                        ahb_transfer(1'b0, op_a[15:0], 32'd0, op_flags[F_SIZE] ? op_c[2:0] : 3'd2);
+                        expect_response(op_a[15:0], 1'b0);
+                        read_mask = 32'hFFFFFFFF;
+                    end
+                    OP_MASK: begin
+                        read_mask = op_a;
+                    end
+                    OP_RSTN: begin
+                        rst_n = op_a[0];
+                    end
+                    OP_SYNC: begin
+                        // pulse sampled at core edge (next clk_d4 edge + offset)
+                        while (!d4_phase_seen)
+                            @(negedge clk_core);
+                        repeat (3 + op_a) @(posedge clk_core);
+                        @(negedge clk_core);
+                        sync_pulse = 1'b1;
+                        @(negedge clk_core);
+                        sync_pulse = 1'b0;
+                    end
+                    OP_STREAMS: begin
+                        @(posedge clk_core);
+                        #(quarter);
+                        while (!d4_phase_seen) begin
+                            @(posedge clk_core);
+                            #(quarter);
+                        end
+                        cycle      = 0;
+                        d2_cycle   = 0;
+                        streams_on = 1'b1;
+                    end
+                    OP_ABORT: begin
+                        // read that the bus reset cuts off while it waits
+                        @(negedge bus_clock);
+                        ahb_busy = 1'b1;
+                        ahb_address(1'b0, op_a[15:0], 3'd2);
+                        @(negedge bus_clock);
+                        ahb_hsel   = 1'b0;
+                        ahb_htrans = 2'b00;
+                        for (waits = 0; waits < op_b; waits = waits + 1) begin
+                            #(bus_settle);
+                            if (ahb_hreadyout !== 1'b0)
+                                fail("read finished before the bus reset that should cut it off");
+                            @(negedge bus_clock);
+                        end
+                        ahb_hresetn = 1'b0;
+                        @(negedge bus_clock);
+                        for (waits = 1; waits < op_c; waits = waits + 1) begin
+                            @(negedge bus_clock);
+                            #(bus_settle);
+                            if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+                                fail("ahb_hreadyout low or ahb_hresp high during ahb_hresetn");
+                        end
+                        // release and start the next transfer in the same cycle
+                        @(negedge bus_clock);
+                        ahb_hresetn = 1'b1;
+                        ahb_busy = 1'b0;
+                        op = op + 1;
+                        op_code  = script_mem[5 * op][7:0];
+                        op_flags = script_mem[5 * op][15:8];
+                        op_epoch = script_mem[5 * op][19:16];
+                        op_a     = script_mem[5 * op + 2];
+                        op_b     = script_mem[5 * op + 3];
+                        op_c     = script_mem[5 * op + 4];
+                        if (op_code != OP_READ)
+                            fail("bus reset not followed by a read in the script");
+                        ahb_busy = 1'b1;
+                        ahb_address(1'b0, op_a[15:0], 3'd2);
+                        ahb_data_phase(32'd0, op_a[15:0]);
+                        #(2.0 * bus_settle);
+                        ahb_busy = 1'b0;
+                        expect_response(op_a[15:0], 1'b0);
+                        read_mask = 32'hFFFFFFFF;
+                    end
+                    default: begin
+                        fail("unknown script operation");
+                    end
+                endcase
+            end
+            if (!ended)
+                fail("script ended without an end operation");
         end
     endtask
 
@@ -655,12 +885,6 @@ module sic_tb;
         test_mode     = 1'b0;
         ahb_hresetn   = 1'b0;
         sync_pulse    = 1'b0;
-        tx_data       = 32'd0;
-        tx_valid      = 1'b0;
-        rx_data       = 32'd0;
-        rx_valid      = 1'b0;
-        sched_data    = 32'd0;
-        sched_valid   = 1'b0;
         ahb_hsel      = 1'b0;
         ahb_haddr     = 16'd0;
         ahb_htrans    = 2'b00;
@@ -679,16 +903,7 @@ module sic_tb;
         d4_phase_seen = 1'b0;
         d4_phase_edge = 1'b0;
         core_edges    = 0;
-        streams_on    = 1'b0;
-        cycle         = 0;
-        d2_cycle      = 0;
-        res_index     = 0;
-        msg_index     = 0;
-        msg_seen      = 0;
-        msg_driven    = 1'b0;
-        pending_head  = 0;
-        pending_tail  = 0;
-        res_cycles_in_window = 0;
+        clear_streams;
         tx_latency_max = 0;
         rx_latency_max = 0;
         last_res_data    = 32'd0;
@@ -697,189 +912,39 @@ module sic_tb;
         watch_outputs  = 1'b0;
         ahb_busy       = 1'b0;
         ahb_check_idle = 1'b0;
-        read_mask      = 32'hFFFFFFFF;
         ahb_rdata      = 32'd0;
         ahb_error      = 1'b0;
         update_cycles  = 0;
         taps           = 0;
-        for (index = 0; index < 16; index = index + 1) begin
-            variant[index] = 4'd0;
-            meta[index]    = 32'd0;
-        end
+        case_count     = 0;
+        figure_flags   = 0;
+        deadline       = 2000.0;
 
         errors     = 0;
         keep_going = $test$plusargs("keep_going");
 
-        // case files
-        test_name = 0;
-        if (!$value$plusargs("test=%s", test_name))
+        case_name = 0;
+        if (!$value$plusargs("test=%s", case_name))
             fail("no +test= plusarg");
-        $sformat(path, "tests/cases/%0s/meta.hex", test_name);
-        $readmemh(path, meta);
-        if (meta[0] != MAGIC)
-            fail("case files missing or unreadable under tests/cases");
-        tx_count    = meta[1];
-        rx_count    = meta[2];
-        res_count   = meta[3];
-        msg_count   = meta[4];
-        op_count    = meta[5];
-        rx_fill_start = meta[6];
-        fill_length   = meta[7];
-        tx_fill_start  = meta[13];
-        tx_fill_length = meta[14];
-        rate_start  = meta[8];
-        rate_end    = meta[9];
-        run_flags   = meta[10];
-        test_mode   = run_flags[2];
-        rx_latency_expected = meta[11];
-        watchdog_ns = meta[12];
-        if (tx_count > TX_DEPTH || rx_count > RX_DEPTH || res_count > RES_DEPTH
-                || msg_count > MESSAGE_MAX || op_count > SCRIPT_MAX)
-            fail("case larger than the bench memories");
-        $sformat(path, "tests/cases/%0s/tx.hex", test_name);
-        $readmemh(path, tx_mem, 0, tx_count - 1);
-        $sformat(path, "tests/cases/%0s/rx.hex", test_name);
-        $readmemh(path, rx_mem, 0, rx_count - 1);
-        $sformat(path, "tests/cases/%0s/res.hex", test_name);
-        $readmemh(path, res_mem, 0, res_count - 1);
-        $sformat(path, "tests/cases/%0s/alt.hex", test_name);
-        $readmemh(path, alt_mem, 0, res_count - 1);
-        $sformat(path, "tests/cases/%0s/messages.hex", test_name);
-        if (msg_count > 0)
-            $readmemh(path, msg_mem, 0, 4 * msg_count - 1);
-        $sformat(path, "tests/cases/%0s/script.hex", test_name);
-        $readmemh(path, script_mem, 0, 5 * op_count - 1);
-
-        // reset sequence with a sync pulse inside reset
-        repeat (24) @(negedge clk_core);
-        bus_settle = test_mode ? quarter : 0.5;
-        sync_pulse = 1'b1;
-        @(negedge clk_core);
-        sync_pulse = 1'b0;
-        repeat (24) @(negedge clk_core);
-        watch_outputs = 1'b1;
-        if (res_valid !== 1'b0 || sched_ready !== 1'b0)
-            fail("res_valid or sched_ready high in reset");
-        @(negedge bus_clock);
-        ahb_hresetn = 1'b1;
-        repeat (2) @(negedge bus_clock);
-        ahb_check_idle = 1'b1;
-        @(negedge clk_core);
-        rst_n = 1'b1;
-        repeat (16) @(negedge clk_core);
-
-        for (op = 0; op < op_count; op = op + 1) begin
-            op_code  = script_mem[5 * op][7:0];
-            op_flags = script_mem[5 * op][15:8];
-            op_epoch = script_mem[5 * op][19:16];
-            op_time  = script_mem[5 * op + 1];
-            op_a     = script_mem[5 * op + 2];
-            op_b     = script_mem[5 * op + 3];
-            op_c     = script_mem[5 * op + 4];
-            wait_cycle(op_time, op_flags[F_ON_TIME]);
-            case (op_code)
-                OP_END: begin
-                    finish_run;
-                    op = op_count;
-                end
-                OP_WRITE: begin
-                    @(negedge bus_clock);
-                    ahb_transfer(1'b1, op_a[15:0], op_b, op_flags[F_SIZE] ? op_c[2:0] : 3'd2);
-                    expect_response(op_a[15:0], 1'b1);
-                end
-                OP_READ: begin
-                    @(negedge bus_clock);
-                    ahb_transfer(1'b0, op_a[15:0], 32'd0, op_flags[F_SIZE] ? op_c[2:0] : 3'd2);
-                    expect_response(op_a[15:0], 1'b0);
-                    read_mask = 32'hFFFFFFFF;
-                end
-                OP_MASK: begin
-                    read_mask = op_a;
-                end
-                OP_RSTN: begin
-                    rst_n = op_a[0];
-                end
-                OP_SYNC: begin
-                    // pulse sampled at core edge (next clk_d4 edge + offset)
-                    while (!d4_phase_seen)
-                        @(negedge clk_core);
-                    repeat (3 + op_a) @(posedge clk_core);
-                    @(negedge clk_core);
-                    sync_pulse = 1'b1;
-                    @(negedge clk_core);
-                    sync_pulse = 1'b0;
-                end
-                OP_STREAMS: begin
-                    @(posedge clk_core);
-                    #(quarter);
-                    while (!d4_phase_seen) begin
-                        @(posedge clk_core);
-                        #(quarter);
-                    end
-                    cycle      = 0;
-                    d2_cycle   = 0;
-                    streams_on = 1'b1;
-                end
-                OP_ABORT: begin
-                    // read that the bus reset cuts off while it waits
-                    @(negedge bus_clock);
-                    ahb_busy = 1'b1;
-                    ahb_address(1'b0, op_a[15:0], 3'd2);
-                    @(negedge bus_clock);
-                    ahb_hsel   = 1'b0;
-                    ahb_htrans = 2'b00;
-                    for (waits = 0; waits < op_b; waits = waits + 1) begin
-                        #(bus_settle);
-                        if (ahb_hreadyout !== 1'b0)
-                            fail("read finished before the bus reset that should cut it off");
-                        @(negedge bus_clock);
-                    end
-                    ahb_hresetn = 1'b0;
-                    @(negedge bus_clock);
-                    for (waits = 1; waits < op_c; waits = waits + 1) begin
-                        @(negedge bus_clock);
-                        #(bus_settle);
-                        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
-                            fail("ahb_hreadyout low or ahb_hresp high during ahb_hresetn");
-                    end
-                    // release and start the next transfer in the same cycle
-                    @(negedge bus_clock);
-                    ahb_hresetn = 1'b1;
-                    ahb_busy = 1'b0;
-                    op = op + 1;
-                    op_code  = script_mem[5 * op][7:0];
-                    op_flags = script_mem[5 * op][15:8];
-                    op_epoch = script_mem[5 * op][19:16];
-                    op_a     = script_mem[5 * op + 2];
-                    op_b     = script_mem[5 * op + 3];
-                    op_c     = script_mem[5 * op + 4];
-                    if (op_code != OP_READ)
-                        fail("bus reset not followed by a read in the script");
-                    ahb_busy = 1'b1;
-                    ahb_address(1'b0, op_a[15:0], 3'd2);
-                    ahb_data_phase(32'd0, op_a[15:0]);
-                    #(2.0 * bus_settle);
-                    ahb_busy = 1'b0;
-                    expect_response(op_a[15:0], 1'b0);
-                    read_mask = 32'hFFFFFFFF;
-                end
-                default: begin
-                    fail("unknown script operation");
-                end
-            endcase
+        while (case_name != 0) begin
+            if (case_count > 0)
+                clear_streams;
+            load_case(case_name);
+            reset_block;
+            play_script;
+            close_case;
+            case_name = follow_on(case_name);
         end
-        if (op == op_count)
-            fail("script ended without an end operation");
+        finish_run;
     end
 
-    // watchdog
+    // watchdog, moved on by each case
     initial begin
         #1000;
-        if (watchdog_ns > 0)
-            #(watchdog_ns);
-        else
-            #1000;
+        while ($realtime < deadline)
+            #(deadline - $realtime);
         fail("watchdog expired");
+        $finish;
     end
 
 endmodule

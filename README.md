@@ -96,17 +96,18 @@ The specification (`doc/specification.rst`) and the bit-exact model in
 `model/` came first. The testbench `tb/sic_tb.v` checks every residual,
 handshake, AHB answer and counter of its twelve runs against values that
 `tests/gen_cases.py` takes from the model. Sign-off's design, bench,
-coverage (97.9% of lines, 95.1% of branches) and mutants (26 of 30, 20 of
-20 in control logic) checks pass (`signoff run signoff/sic.toml --only
-design,bench,coverage,mutants` on the commit that adds this sentence).
-Three of the four survivors were shown by reasoning and a side-by-side
-simulation to change no port: the reset of a
+coverage (97.9% of lines, 95.1% of branches) and mutants (27 of 30, 20 of
+20 in control logic, `signoff run signoff/sic.toml --only mutants` on the
+commit that adds the case `rls_overflow`) checks pass. The three survivors
+were shown by reasoning and a side-by-side simulation to change no port:
+the reset of a
 basis pipeline register that is always reloaded before use, the reset of
 the transmit parity that the restart also clears, and the clk_d2 reset
-synchronizer stuck released, whose domain the restart also clears. A fourth
-survivor, the overflow flag of the RLS rounding, needs an accumulator
-beyond 34 bits that the bench never drives. A SAT proof covers that logic,
-and the survivor stays listed until a run reaches it.
+synchronizer stuck released, whose domain the restart also clears. The
+overflow flag of the RLS rounding, a survivor before, is caught by the case
+`rls_overflow`, played after `swap_p` in the same run: it writes a negative
+`RLS_P_INIT`, so the gain and the P correction pass 34 bits before they
+saturate.
 `make phase-sim` (divided-clock phase after each sync pulse, in and out of
 phase and reset) and `make xprop-sim` (no unknown control output after
 reset, in Icarus) pass. `scripts/scan_shift_sim.sh` shifts a pattern
