@@ -21,7 +21,7 @@ OPENROAD := openroad -no_splash -exit
 STAGES := floorplan global-place place cts hold route eco finish
 
 .PHONY: all synth units floorplan global-place place cts hold route finish eco views signoff early \
-        check-floorplan layout-checks bumps ci bench model-test phase-sim xprop-sim scan-sim clock-report netlist record clean $(addprefix redo-,$(STAGES))
+        check-floorplan layout-checks bumps ci bench model-test phase-sim xprop-sim scan-sim clock-report netlist record views-readback phase-table clean $(addprefix redo-,$(STAGES))
 
 all: finish
 
@@ -205,6 +205,12 @@ $(addprefix redo-,$(STAGES)): redo-%:
 views: $(BUILD)/6_final.odb
 	VIEW_CORNER=ss $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/8_views_ss.log
 	VIEW_CORNER=ff $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/8_views_ff.log
+	python3 scripts/views_manifest.py $(BUILD)/views --database $(BUILD)/6_final.odb
+
+# the views read back in fresh sessions: LEF and Liberty linked with the
+# netlist, and the SPEF annotated
+views-readback:
+	scripts/views_readback.sh $(BUILD)/views $(LOGS)
 
 # checks
 PLACED ?= $(BUILD)/3_1_global_place.odb
@@ -233,6 +239,11 @@ phase-sim:
 
 xprop-sim:
 	scripts/xprop_sim.sh build/sim/xprop
+
+# doc/phase_simulation.rst and runs/phase_simulation.txt from the phase simulation
+phase-table:
+	scripts/phase_sim.sh build/sim/phase
+	python3 scripts/phase_table.py build/sim/phase/phase.log
 
 scan-sim: $(BUILD)/6_final.odb
 	scripts/scan_shift_sim.sh $(BUILD)/6_final.v $(BUILD)/scan_chains.json build/sim/scan
@@ -263,6 +274,7 @@ signoff: finish views
 	$(MAKE) xprop-sim || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) clock-report || status=1; \
+	$(MAKE) views-readback || status=1; \
 	exit $$status
 
 # rewrites runs/signoff.csv from the built database; run on purpose after a

@@ -159,6 +159,12 @@ module phase_tb;
         #(CORE_PERIOD / 4.0);
         seen_d2 = divided[0];
         seen_d4 = divided[1];
+        if (event_open && event_edge >= 0 && edge_count - 1 > event_edge) begin
+            if (seen_d2 === 1'b1)
+                $display("rise clk_d2 edge %0d c+%0d", edge_count - 1, edge_count - 1 - event_edge);
+            if (seen_d4 === 1'b1)
+                $display("rise clk_d4 edge %0d c+%0d", edge_count - 1, edge_count - 1 - event_edge);
+        end
         if (compare) begin
             for (index = 2; index < 8; index = index + 1)
                 if (divided[index] !== divided[1])
