@@ -21,7 +21,7 @@ OPENROAD := openroad -no_splash -exit
 STAGES := floorplan global-place place cts hold route eco finish
 
 .PHONY: all synth units floorplan global-place place cts hold route finish eco views signoff early \
-        check-floorplan layout-checks bumps ci bench model-test phase-sim xprop-sim scan-sim clock-report netlist record views-readback phase-table clean $(addprefix redo-,$(STAGES))
+        check-floorplan layout-checks bumps ci bench model-test phase-sim xprop-sim scan-sim clock-report netlist record views-readback phase-table crossing-report clean $(addprefix redo-,$(STAGES))
 
 all: finish
 
@@ -250,6 +250,13 @@ scan-sim: $(BUILD)/6_final.odb
 
 clock-report: $(BUILD)/6_final.odb
 	scripts/clock_report.sh $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/reports/clock_report.txt
+
+# doc/crossing_skew.rst from the clock report of the final database; the
+# verdict stays with clock-report, and the reader refuses an incomplete report
+crossing-report: $(BUILD)/6_final.odb
+	scripts/clock_report.sh $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/reports/clock_report.txt >/dev/null || true
+	tclsh scripts/crossing_skew.tcl $(BUILD)/reports/clock_report.txt doc/crossing_skew.rst \
+	    $(patsubst $(CURDIR)/%,%,$(BUILD))/6_final.odb $$(git rev-parse --short HEAD)
 
 comma := ,
 timed = @start=$$(date +%s); $(2); status=$$?; echo "ci: $(1) took $$(( $$(date +%s) - start )) s"; exit $$status

@@ -9,7 +9,7 @@ logs=$(dirname "$report")/clock_report_logs
 mkdir -p "$logs"
 
 export FLOW_DIR=$root/flow
-export SDC=$root/constraints/sic_func.sdc
+export SDC=${CHECK_SDC:-$root/constraints/sic_func.sdc}
 export CHECK_DB=$db
 if [ -n "$spef" ]; then export CHECK_SPEF=$spef; fi
 
@@ -34,6 +34,12 @@ for corner in ss ff; do
         fi
     fi
 done
+
+# a missing section or a line that the reader does not know fails the report
+if ! tclsh "$root/scripts/crossing_skew.tcl" -check "$report" 2>"$logs/check.log"; then
+    status=1
+    echo "ERROR: $(cat "$logs/check.log")" >>"$report"
+fi
 
 if [ $status -eq 0 ]; then echo "clock report: PASS" >>"$report"; else echo "clock report: FAIL" >>"$report"; fi
 cat "$report"
