@@ -141,11 +141,14 @@ their dividers to the same pulse.
 
 * While ``rst_n`` holds the core domain in reset, a sync pulse loads the
   phase counter outright. The reset sequence applies one, so the divided
-  clocks run with a known phase before reset ends.
+  clocks run with a known phase before reset ends. A pulse counts as in
+  reset when the core domain is in reset at edge c, even where reset ends
+  on the next edge.
 * Outside reset, a counter already in phase is left alone. A counter out of
   phase runs on to phase 0 and waits there until the reference phase
   reaches 0. A divided cycle then grows by up to three core cycles and never
-  shrinks.
+  shrinks. Each pulse may stretch one cycle so, and a second pulse before
+  the first one's restart point may stretch the same cycle again.
 * The phase counter has no reset and keeps counting through ``rst_n``, so
   the divided-clock logic sees edges while its synchronous reset is applied.
 

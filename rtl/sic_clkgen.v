@@ -15,6 +15,7 @@ module sic_clkgen #(
     localparam [1:0] SYNC_PHASE = 2'd1;
 
     reg       sync_capture;
+    reg       sync_load;
     reg [1:0] phase;
     reg [1:0] phase_ref;
     reg       restart_pending;
@@ -24,15 +25,19 @@ module sic_clkgen #(
 
     // out of phase, the counter waits at phase 0 for the reference, so a
     // divided cycle can only grow; in reset a sync pulse loads it outright
-    wire [1:0] phase_next = (sync_capture && !rst_n) ? SYNC_PHASE :
+    wire [1:0] phase_next = sync_load ? SYNC_PHASE :
                             (in_phase || phase != 2'd0) ? phase + 2'd1 :
                             phase;
 
     wire aligned_next = (phase_next == phase_ref_next);
 
-    // sync capture, no reset so that a pulse acts during reset
+    // sync capture, no reset so that a pulse acts during reset. the load is
+    // decided with the same reset sample as the blocked edge below: a pulse
+    // sampled on the last edge of reset blocked the next edge but was not
+    // loaded, which left the divided clocks off their phase
     always @(posedge clk) begin
         sync_capture <= sync_pulse;
+        sync_load    <= sync_pulse && !rst_n;
     end
 
     // phase counters keep running through reset

@@ -11,13 +11,16 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 WINDOW = 24
 # first commanded rise after c and the period, in core cycles
 RULES = {"clk_d2": (2, 2), "clk_d4": (4, 4)}
-LONGEST = {"clk_d2": 2 + 3, "clk_d4": 4 + 3}
+# core cycles that each pulse may add to one divided cycle
+STRETCH = 3
 
-SUMMARY = re.compile(r"^(reset|running)\s+(low|high)\s+(\d+)\s+(\d+)\s+"
+SUMMARY = re.compile(r"^(reset|running|pair|release)\s+(low|high|c|c-1)\s+(\d+)\s+(\d+)\s+(\d+)\s+"
                      r"(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(\d+|none)\s+"
                      r"(\d+)-(\d+)\s+(\d+)-(\d+)\s+(ok|FAIL)$")
-RISE = re.compile(r"^rise (clk_d2|clk_d4) edge (\d+) c\+(\d+)$")
-HEADER = re.compile(r"^case\s+rst_n\s+offset\s+c\s+")
+RISE = re.compile(r"^rise (clk_d2|clk_d4) edge (\d+) c([+-]\d+)$")
+EDGE_FAIL = re.compile(r"^PHASE FAIL at [\d.]+ ns, core edge \d+ \(c[+-]\d+\): .+ expected -?\d+ seen -?\d+$")
+TOTAL_FAIL = re.compile(r"^PHASE FAIL: (\d+) wrong edges or cycles$")
+HEADER = re.compile(r"^case\s+rst_n\s+offset\s+gap\s+c\s+")
 FINISH = re.compile(r"^\S+phase_tb\.v:\d+: \$finish called at \d+ \(1ps\)$")
 
 
@@ -28,6 +31,8 @@ def fail(message):
 def parse(log):
     cases = []
     rises = {"clk_d2": [], "clk_d4": []}
+    messages = []
+    failures = 0
     verdict = None
     header = False
     for number, line in enumerate(open(log), 1):
@@ -40,39 +45,52 @@ def parse(log):
         if match:
             fields = match.groups()
             case = {
-                "state": fields[0], "rst_n": fields[1], "offset": int(fields[2]), "c": int(fields[3]),
-                "first": {"clk_d2": [int(x) for x in fields[4:7]], "clk_d4": [int(x) for x in fields[7:10]]},
-                "e0": None if fields[10] == "none" else int(fields[10]),
-                "cycles": {"clk_d2": (int(fields[11]), int(fields[12])), "clk_d4": (int(fields[13]), int(fields[14]))},
-                "bench": fields[15], "rises": rises,
+                "state": fields[0], "rst_n": fields[1], "offset": int(fields[2]), "gap": int(fields[3]),
+                "c": int(fields[4]),
+                "first": {"clk_d2": [int(x) for x in fields[5:8]], "clk_d4": [int(x) for x in fields[8:11]]},
+                "e0": None if fields[11] == "none" else int(fields[11]),
+                "cycles": {"clk_d2": (int(fields[12]), int(fields[13])), "clk_d4": (int(fields[14]), int(fields[15]))},
+                "bench": fields[16], "rises": rises, "messages": messages,
             }
+            if (case["bench"] == "ok") != (not messages):
+                fail("line %d: result %s with %d failure lines before it" % (number, case["bench"], len(messages)))
             for clock in RULES:
                 if rises[clock][:3] != case["first"][clock]:
                     fail("line %d: the traced %s rises %s disagree with the summary %s"
                          % (number, clock, rises[clock][:3], case["first"][clock]))
             cases.append(case)
             rises = {"clk_d2": [], "clk_d4": []}
+            messages = []
             continue
+        match = TOTAL_FAIL.match(line)
         if HEADER.match(line):
             header = True
         elif line == "PHASE PASS":
             verdict = "pass"
-        elif line.startswith("PHASE FAIL"):
-            fail("the testbench failed: %s" % line)
+        elif EDGE_FAIL.match(line):
+            messages.append(line)
+            failures += 1
+        elif match:
+            verdict = "fail"
+            if int(match.group(1)) != failures:
+                fail("line %d: %s, but %d failure lines" % (number, line, failures))
         elif not FINISH.match(line):
             fail("line %d cannot be parsed: %s" % (number, line))
-    if not header or verdict != "pass":
-        fail("%s has no case header or no PHASE PASS line" % log)
-    if any(rises.values()):
-        fail("rises traced after the last case")
-    return cases
+    if not header or verdict is None:
+        fail("%s has no case header or no PHASE PASS or PHASE FAIL line" % log)
+    if (verdict == "pass") != (failures == 0):
+        fail("%s says PHASE PASS after %d failure lines" % (log, failures))
+    if any(rises.values()) or messages:
+        fail("rises or failures traced after the last case")
+    return cases, verdict
 
 
 def judge(case):
     """Rises off the rule, commanded rises missing, and whether the case meets the specification."""
     findings = {}
     meets = case["bench"] == "ok" and case["e0"] is not None
-    in_phase = case["rst_n"] == "low" or case["offset"] == 0
+    pulses = 2 if case["gap"] else 1
+    in_phase = case["rst_n"] in ("low", "c") or (case["offset"] == 0 and not case["gap"])
     for clock, (first, period) in RULES.items():
         seen = case["rises"][clock]
         if not seen or max(seen) > WINDOW or sorted(set(seen)) != seen:
@@ -82,7 +100,7 @@ def judge(case):
         missing = [k for k in rule if k not in seen]
         findings[clock] = (off, missing)
         shortest, longest = case["cycles"][clock]
-        if shortest < period or longest > LONGEST[clock]:
+        if shortest < period or longest > period + STRETCH * pulses:
             meets = False
         if in_phase and (off or missing):
             meets = False
@@ -113,6 +131,12 @@ def describe(off, missing):
 
 
 def label(case, earlier):
+    if case["state"] == "pair":
+        first = "in phase" if case["offset"] == 0 else "out of phase by %d" % case["offset"]
+        return "second pulse %d core cycles after one %s" % (case["gap"], first)
+    if case["state"] == "release":
+        place = "rst_n first high at c" if case["rst_n"] == "c" else "rst_n first high at c - 1"
+        return "%s, %s" % (place, "in phase" if case["offset"] == 0 else "out of phase by %d" % case["offset"])
     place = "in reset" if case["rst_n"] == "low" else "running"
     if case["offset"] == 0:
         text = "%s, in phase" % place
@@ -138,7 +162,7 @@ def source_note(log):
 
 
 def table(cases):
-    rows = [["Case", "c", "clk_d2 rises, c +", "clk_d2 off the rule", "clk_d4 rises, c +",
+    rows = [["Case", "c", "clk_d2 rises, edge - c", "clk_d2 off the rule", "clk_d4 rises, edge - c",
              "clk_d4 off the rule", "E0 - c", "Longest cycle, d2 / d4", "Result"]]
     for index, case in enumerate(cases):
         findings, meets = judge(case)
@@ -157,31 +181,31 @@ def table(cases):
 
 
 def coverage(cases):
-    running = {case["offset"] for case in cases if case["rst_n"] == "high"}
-    in_reset = {case["offset"] for case in cases if case["rst_n"] == "low"}
-    gaps = [later["c"] - earlier["c"] for earlier, later in zip(cases, cases[1:])]
-    closest = min(gaps) if gaps else None
+    running = {case["offset"] for case in cases if case["state"] == "running"}
+    in_reset = {case["offset"] for case in cases if case["state"] == "reset"}
+    consecutive = sorted(case["offset"] for case in cases if case["gap"] == 1)
+    second = sorted({case["gap"] for case in cases if case["gap"] and case["offset"]})
+    at_release = {rst_n: sorted(case["offset"] for case in cases if case["rst_n"] == rst_n) for rst_n in ("c", "c-1")}
     lines = [".. list-table::", "   :header-rows: 1", "", "   * - Case", "     - Simulated"]
 
-    def row(name, text):
+    def row(name, values, unit="offsets %s"):
+        text = "yes, " + unit % ", ".join(str(k) for k in sorted(values)) if values else "not covered"
         lines.extend(["   * - " + name, "     - " + text])
 
-    row("Sync pulse in phase", "yes" if 0 in running else "not covered")
-    for offset in (1, 2, 3):
-        row("Out of phase by %d" % offset, "yes" if offset in running else "not covered")
-    row("Inside reset", "yes, offsets %s" % ", ".join(str(k) for k in sorted(in_reset)) if in_reset else "not covered")
-    if closest is not None and closest <= WINDOW:
-        row("Back to back", "yes, %d core cycles apart" % closest)
-    else:
-        row("Back to back", "not covered: the closest pulses are %s core cycles apart, beyond the %d edges "
-            "watched after each" % (closest, WINDOW))
-    return lines, closest
+    row("Sync pulse in phase, running", [0] if 0 in running else [], "offset %s")
+    row("Out of phase, running", [k for k in running if k])
+    row("Inside reset", in_reset)
+    row("Pulses on consecutive edges", consecutive, "first pulse at offsets %s")
+    row("Second pulse before the E0 of an out-of-phase pulse", second, "%s core cycles after it")
+    row("Pulse on the edge that first samples rst_n high", at_release["c"])
+    row("Pulse one edge after that", at_release["c-1"])
+    return lines
 
 
 def document(cases, log):
     rows = table(cases)
-    covered, closest = coverage(cases)
-    back_to_back = closest is not None and closest <= WINDOW
+    covered = coverage(cases)
+    missed = [case for case in cases if not case["meets"]]
     text = [
         "Divided-clock phase simulation",
         "==============================",
@@ -204,6 +228,20 @@ def document(cases, log):
         "that the seven clk_d4 divider gates agree and that all eight gate outputs stay low while",
         "clk_core is low, and checks every edge from E0 to c + %d against the rule." % WINDOW,
         "",
+        "A pair places its first pulse at offset o and a second one 1, 2 or 3 core cycles later, before",
+        "the first pulse's E0. There c is the edge of the second pulse, because the rule and E0 follow",
+        "the last pulse, and rises between the two pulses are counted back from it. The specification",
+        "bounds the stretch for each pulse, and the testbench reads that bound as a budget of one",
+        "stretched cycle and three core cycles for each pulse of a case. A second pulse that arrives",
+        "while the counter waits at phase 0 therefore may stretch the same cycle again, to at most six",
+        "core cycles over its period.",
+        "",
+        "Two reset cases release ``rst_n`` around the pulse. With ``rst_n`` first sampled high at c, the",
+        "core domain is in reset at c and c + 1, so the pulse loads the counter and must give the",
+        "in-phase result. With ``rst_n`` first sampled high at c - 1, the pulse is sampled in reset but",
+        "acts on the counter at c + 1, where the core domain has left reset. The testbench takes it",
+        "as a pulse outside reset.",
+        "",
         "Results",
         "-------",
         "",
@@ -212,11 +250,27 @@ def document(cases, log):
         "off the rule. The longest cycle is the longest divided cycle, in core cycles, that the",
         "testbench measured while it watched the case, which starts a few cycles before c. A case meets the",
         "specification when an in-phase pulse (and every pulse in reset) leaves no edge off the rule",
-        "and gives E0 = c + 4, every off-rule edge lies before E0, and no divided cycle is shorter",
-        "than its period or more than three core cycles longer.",
+        "and gives E0 = c + 4, every off-rule edge lies before E0, no divided cycle is shorter",
+        "than its period, no cycle is longer than its period plus three core cycles for each pulse",
+        "of the case, and the testbench found no fault.",
         "",
     ]
     text += rows
+    if missed:
+        text += [
+            "",
+            "%d of %d cases miss the specification. The testbench reported:" % (len(missed), len(cases)),
+            "",
+        ]
+        for case in missed:
+            text.append("* %s, c = %d:" % (label(case, cases[:cases.index(case)]), case["c"]))
+            text.append("")
+            text += ["  * ``%s``" % message for message in case["messages"]]
+            if not case["messages"]:
+                text.append("  * no testbench message, the row misses on the generator's own criteria")
+            text.append("")
+        if text[-1] == "":
+            text.pop()
     text += [
         "",
         "Coverage",
@@ -224,40 +278,39 @@ def document(cases, log):
         "",
     ]
     text += covered
-    if not back_to_back:
-        text += [
-            "",
-            "Back-to-back pulses are not simulated. The testbench waits for a clk_d4 rise and at least",
-            "three core cycles before each pulse, and more than %d edges pass between pulses." % WINDOW,
-        ]
     text += [
         "",
         "Source",
         "------",
         "",
         source_note(log),
-        "The summary lines of the log and the rise trace of the last out-of-phase case are kept in",
-        "``runs/phase_simulation.txt``.",
+        "The summary and failure lines of the log and the rise traces of the last pair and of",
+        "every case that misses are kept in ``runs/phase_simulation.txt``.",
         "",
     ]
     return "\n".join(text)
 
 
+def trace(lines, cases, case):
+    position = [index for index, line in enumerate(lines) if SUMMARY.match(line)][cases.index(case)]
+    start = position
+    while start > 0 and (RISE.match(lines[start - 1]) or EDGE_FAIL.match(lines[start - 1])):
+        start -= 1
+    return lines[start:position + 1]
+
+
 def excerpt(log, cases):
     lines = [line.rstrip("\n") for line in open(log)]
     summary = [line for line in lines if not RISE.match(line)]
-    out_of_phase = [case for case in cases if case["rst_n"] == "high" and case["offset"]]
-    trace = []
-    if out_of_phase:
-        chosen = out_of_phase[-1]
-        position = [index for index, line in enumerate(lines) if SUMMARY.match(line)][cases.index(chosen)]
-        start = position
-        while start > 0 and RISE.match(lines[start - 1]):
-            start -= 1
-        trace = lines[start:position + 1]
     head = ["excerpt of %s, written by scripts/phase_table.py" % os.path.relpath(os.path.abspath(log), ROOT), "",
             "summary lines", ""]
-    return "\n".join(head + summary + ["", "rise trace of the last out-of-phase case", ""] + trace) + "\n"
+    text = head + summary
+    pairs = [case for case in cases if case["state"] == "pair"]
+    chosen = ([pairs[-1]] if pairs else []) + [case for case in cases if not case["meets"]]
+    for case in chosen:
+        text += ["", "rise trace of %s, c = %d" % (label(case, cases[:cases.index(case)]), case["c"]), ""]
+        text += trace(lines, cases, case)
+    return "\n".join(text) + "\n"
 
 
 def write(path, text):
@@ -273,16 +326,19 @@ def main():
     parser.add_argument("--excerpt", default=os.path.join(ROOT, "runs", "phase_simulation.txt"))
     options = parser.parse_args()
 
-    cases = parse(options.log)
+    cases, verdict = parse(options.log)
     if not cases:
         fail("no case in %s" % options.log)
     text = document(cases, options.log)
-    missed = [case for case in cases if not case["meets"]]
-    if missed:
-        fail("%d cases miss the rule, first at c = %d" % (len(missed), missed[0]["c"]))
+
+    # a failing run is written too, so that the document shows the misses
     write(options.doc, text)
     write(options.excerpt, excerpt(options.log, cases))
     print("phase table: %d cases, written to %s and %s" % (len(cases), options.doc, options.excerpt))
+    missed = [case for case in cases if not case["meets"]]
+    if missed or verdict != "pass":
+        fail("%d cases miss the rule, first at c = %d" % (len(missed), missed[0]["c"]) if missed
+             else "the testbench failed")
 
 
 if __name__ == "__main__":

@@ -63,6 +63,7 @@ module phase_tb;
     integer edge_count;
     integer errors;
     reg     sync_seen;
+    reg     sync_in_reset;
     reg     model_known;
     reg     compare;
     reg     core_reset;
@@ -77,6 +78,9 @@ module phase_tb;
     integer last_d2;
     integer last_d4;
     integer event_edge;
+    integer event_first;
+    integer event_gap;
+    integer event_release;
     integer event_aligned;
     integer d2_min;
     integer d2_max;
@@ -92,11 +96,19 @@ module phase_tb;
     reg [8*8-1:0] event_name;
     integer event_errors;
     reg [8*4-1:0] e0_text;
+    integer first_offset;
+    integer gap;
+    integer case_pulses;
+    integer d2_excess;
+    integer d4_excess;
+    integer d2_stretched;
+    integer d4_stretched;
 
     initial begin
         edge_count  = 0;
         errors      = 0;
         sync_seen   = 1'b0;
+        sync_in_reset = 1'b0;
         model_known = 1'b0;
         compare     = 1'b0;
         core_reset  = 1'b1;
@@ -106,7 +118,9 @@ module phase_tb;
         last_d2     = -1;
         last_d4     = -1;
         event_open  = 1'b0;
+        event_first = -1;
         event_errors = 0;
+
     end
 
     task fail;
@@ -131,7 +145,9 @@ module phase_tb;
         core_reset  <= reset_stage;
 
         ref_next = sync_seen ? 2'd1 : model_ref + 2'd1;
-        if (sync_seen && core_reset)
+        // a pulse sampled while the core domain is in reset loads the phase
+        // on the next edge, even where reset ends on that edge
+        if (sync_in_reset)
             phase_next = 2'd1;
         else if (model_phase == model_ref || model_phase != 2'd0)
             phase_next = model_phase + 2'd1;
@@ -149,6 +165,7 @@ module phase_tb;
         model_phase <= phase_next;
         model_ref   <= ref_next;
         sync_seen   <= sync_pulse;
+        sync_in_reset <= sync_pulse && core_reset;
     end
 
     // compare the gate outputs a quarter period after each edge
@@ -159,11 +176,13 @@ module phase_tb;
         #(CORE_PERIOD / 4.0);
         seen_d2 = divided[0];
         seen_d4 = divided[1];
-        if (event_open && event_edge >= 0 && edge_count - 1 > event_edge) begin
+        if (event_open && event_first >= 0 && edge_count - 1 > event_first) begin
             if (seen_d2 === 1'b1)
-                $display("rise clk_d2 edge %0d c+%0d", edge_count - 1, edge_count - 1 - event_edge);
+                $display("rise clk_d2 edge %0d c%0s%0d", edge_count - 1, edge_count - 1 >= event_edge ? "+" : "-",
+                         edge_count - 1 >= event_edge ? edge_count - 1 - event_edge : event_edge - edge_count + 1);
             if (seen_d4 === 1'b1)
-                $display("rise clk_d4 edge %0d c+%0d", edge_count - 1, edge_count - 1 - event_edge);
+                $display("rise clk_d4 edge %0d c%0s%0d", edge_count - 1, edge_count - 1 >= event_edge ? "+" : "-",
+                         edge_count - 1 >= event_edge ? edge_count - 1 - event_edge : event_edge - edge_count + 1);
         end
         if (compare) begin
             for (index = 2; index < 8; index = index + 1)
@@ -174,6 +193,9 @@ module phase_tb;
             if (seen_d4 !== expect_d4)
                 fail("clk_d4 rising edge", expect_d4, seen_d4);
         end
+        // every pulse may stretch one divided cycle by up to three core
+        // cycles, and a second pulse before E0 may stretch the cycle that the
+        // first one stretched, by up to six in all
         if (seen_d2 === 1'b1) begin
             if (last_d2 >= 0 && event_open) begin
                 if (edge_count - 1 - last_d2 < d2_min) d2_min = edge_count - 1 - last_d2;
@@ -181,7 +203,15 @@ module phase_tb;
             end
             if (event_open && last_d2 >= 0 && edge_count - 1 - last_d2 < 2)
                 fail("shortened clk_d2 cycle, core cycles", 2, edge_count - 1 - last_d2);
-            if (event_open && event_edge >= 0 && edge_count - 1 > event_edge && d2_count < 3) begin
+            if (event_open && last_d2 >= 0 && edge_count - 1 - last_d2 > 2) begin
+                d2_excess    = d2_excess + edge_count - 1 - last_d2 - 2;
+                d2_stretched = d2_stretched + 1;
+                if (d2_excess > 3 * case_pulses)
+                    fail("clk_d2 stretch in core cycles, three a pulse,", 3 * case_pulses, d2_excess);
+                if (d2_stretched > case_pulses)
+                    fail("stretched clk_d2 cycles, one a pulse,", case_pulses, d2_stretched);
+            end
+            if (event_open && event_first >= 0 && edge_count - 1 > event_first && d2_count < 3) begin
                 d2_seen[d2_count] = edge_count - 1 - event_edge;
                 d2_count = d2_count + 1;
             end
@@ -194,12 +224,22 @@ module phase_tb;
             end
             if (event_open && last_d4 >= 0 && edge_count - 1 - last_d4 < 4)
                 fail("shortened clk_d4 cycle, core cycles", 4, edge_count - 1 - last_d4);
-            if (event_open && event_edge >= 0 && edge_count - 1 > event_edge && d4_count < 3) begin
+            if (event_open && last_d4 >= 0 && edge_count - 1 - last_d4 > 4) begin
+                d4_excess    = d4_excess + edge_count - 1 - last_d4 - 4;
+                d4_stretched = d4_stretched + 1;
+                if (d4_excess > 3 * case_pulses)
+                    fail("clk_d4 stretch in core cycles, three a pulse,", 3 * case_pulses, d4_excess);
+                if (d4_stretched > case_pulses)
+                    fail("stretched clk_d4 cycles, one a pulse,", case_pulses, d4_stretched);
+            end
+            if (event_open && event_first >= 0 && edge_count - 1 > event_first && d4_count < 3) begin
                 d4_seen[d4_count] = edge_count - 1 - event_edge;
                 d4_count = d4_count + 1;
             end
             last_d4 = edge_count - 1;
         end
+        if (event_open && sync_pulse === 1'b1)
+            case_pulses = case_pulses + 1;
 
         // after the realignment every edge is on the commanded grid
         if (event_open && event_edge >= 0 && event_aligned >= 0 && edge_count - 1 >= event_aligned) begin
@@ -223,9 +263,13 @@ module phase_tb;
             fail("divided clock high while clk_core is low, gates", 0, divided);
     end
 
-    // sync pulse sampled at core edge c = next clk_d4 edge + offset
+    // first pulse sampled at core edge E + 4 + offset for a clk_d4 rise E,
+    // the last one at c, gap core cycles later; the rule and E0 follow the
+    // last pulse
     task pulse;
         input integer offset;
+        input integer gap;
+        input integer lead;
         begin
             @(posedge clk_core);
             #(CORE_PERIOD / 2.0);
@@ -233,10 +277,25 @@ module phase_tb;
                 @(posedge clk_core);
                 #(CORE_PERIOD / 2.0);
             end
-            repeat (3 + offset) @(posedge clk_core);
+            repeat (3 + offset - (lead > 0 ? lead : 0)) @(posedge clk_core);
             @(negedge clk_core);
-            event_edge = edge_count;
-            sync_pulse = 1'b1;
+
+            // rst_n first sampled high lead core cycles before the pulse
+            if (lead >= 0)
+                rst_n = 1'b1;
+            if (lead > 0)
+                repeat (lead) @(negedge clk_core);
+
+            event_first = edge_count;
+            event_edge  = edge_count + gap;
+            sync_pulse  = 1'b1;
+            if (gap > 0) begin
+                @(negedge clk_core);
+                sync_pulse = gap == 1;
+                if (gap > 1)
+                    repeat (gap - 1) @(negedge clk_core);
+                sync_pulse = 1'b1;
+            end
             @(negedge clk_core);
             sync_pulse = 1'b0;
         end
@@ -245,20 +304,27 @@ module phase_tb;
     task run_case;
         input [8*8-1:0] name;
         input integer offset;
+        input integer gap;
+        input integer lead;
         begin
             repeat (13) @(posedge clk_core);
             event_name     = name;
             event_in_reset = !rst_n;
             event_offset   = offset;
+            event_gap      = gap;
+            event_release  = lead;
             event_edge     = -1;
+            event_first    = -1;
             event_aligned  = -1;
             event_errors   = 0;
             d2_min = 99; d2_max = 0; d4_min = 99; d4_max = 0;
             d2_count = 0; d4_count = 0;
+            d2_excess = 0; d4_excess = 0; d2_stretched = 0; d4_stretched = 0;
+            case_pulses = 0;
             d2_seen[0] = -1; d2_seen[1] = -1; d2_seen[2] = -1;
             d4_seen[0] = -1; d4_seen[1] = -1; d4_seen[2] = -1;
             event_open = 1'b1;
-            pulse(offset);
+            pulse(offset, gap, lead);
             repeat (24) @(posedge clk_core);
             #(CORE_PERIOD / 2.0);
             event_open = 1'b0;
@@ -268,8 +334,9 @@ module phase_tb;
             end else begin
                 $sformat(e0_text, "%0d", event_aligned - event_edge);
             end
-            $display("%-8s %-5s %6d %6d   %3d %3d %3d    %3d %3d %3d   %4s   %1d-%1d   %1d-%1d   %0s",
-                     name, event_in_reset ? "low" : "high", offset, event_edge,
+            $display("%-8s %-5s %6d %3d %6d   %3d %3d %3d    %3d %3d %3d   %4s   %1d-%1d   %1d-%1d   %0s",
+                     name, lead > 0 ? "c-1" : lead == 0 ? "c" : event_in_reset ? "low" : "high",
+                     offset, gap, event_edge,
                      d2_seen[0], d2_seen[1], d2_seen[2], d4_seen[0], d4_seen[1], d4_seen[2],
                      e0_text,
                      d2_min, d2_max, d4_min, d4_max, event_errors == 0 ? "ok" : "FAIL");
@@ -287,21 +354,46 @@ module phase_tb;
         sync_pulse = 1'b0;
         repeat (12) @(posedge clk_core);
 
-        $display("case     rst_n offset      c   clk_d2 edges - c   clk_d4 edges - c   E0-c   d2     d4     result");
-        run_case("reset", 0);
-        run_case("reset", 1);
-        run_case("reset", 2);
-        run_case("reset", 3);
+        $display("case     rst_n offset gap      c   clk_d2 edges - c   clk_d4 edges - c   E0-c   d2     d4     result");
+        run_case("reset", 0, 0, -1);
+        run_case("reset", 1, 0, -1);
+        run_case("reset", 2, 0, -1);
+        run_case("reset", 3, 0, -1);
 
         @(negedge clk_core);
         rst_n = 1'b1;
         repeat (20) @(posedge clk_core);
 
-        run_case("running", 0);
-        run_case("running", 1);
-        run_case("running", 2);
-        run_case("running", 3);
-        run_case("running", 0);
+        run_case("running", 0, 0, -1);
+        run_case("running", 1, 0, -1);
+        run_case("running", 2, 0, -1);
+        run_case("running", 3, 0, -1);
+        run_case("running", 0, 0, -1);
+
+        // second pulse before the restart of the first
+        run_case("pair", 0, 1, -1);
+        for (first_offset = 1; first_offset < 4; first_offset = first_offset + 1)
+            for (gap = 1; gap < 4; gap = gap + 1)
+                run_case("pair", first_offset, gap, -1);
+
+        // pulse on the edge that first samples rst_n high, where the core
+        // domain is still in reset for two edges, so the pulse loads the phase
+        for (first_offset = 0; first_offset < 4; first_offset = first_offset + 1) begin
+            @(negedge clk_core);
+            rst_n = 1'b0;
+            repeat (20) @(posedge clk_core);
+            run_case("release", first_offset, 0, 0);
+        end
+
+        // pulse one edge later, sampled in reset and acting on the counter at
+        // the edge where the core domain leaves reset; the model takes it as a
+        // pulse outside reset
+        for (first_offset = 0; first_offset < 4; first_offset = first_offset + 1) begin
+            @(negedge clk_core);
+            rst_n = 1'b0;
+            repeat (20) @(posedge clk_core);
+            run_case("release", first_offset, 0, 1);
+        end
 
         if (errors == 0)
             $display("PHASE PASS");
