@@ -1,7 +1,5 @@
 BUILD ?= build/sic
 TAPS ?=
-# clock tree style of the clock tree stage: stock or htree (flow/config.tcl)
-CLOCK_TREE ?= htree
 RTL_FILES ?= $(filter-out rtl/sic_clock_gate.v,$(wildcard rtl/*.v))
 FUNC_SDC := constraints/sic_func.sdc
 CONFIG := signoff/sic.toml
@@ -9,13 +7,14 @@ CONFIG := signoff/sic.toml
 export FLOW_DIR := $(CURDIR)/flow
 export BUILD := $(abspath $(BUILD))
 export TAPS
-export CLOCK_TREE
 export RTL_FILES
 export SDC := $(CURDIR)/$(FUNC_SDC)
 export TMPDIR ?= /tmp
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
+# a stage that fails after writing its database leaves none behind
+.DELETE_ON_ERROR:
 LOGS := $(BUILD)/logs
 OPENROAD := openroad -no_splash -exit
 STAGES := floorplan global-place place cts hold route eco finish
@@ -55,13 +54,9 @@ $(BUILD)/3_place.odb: $(BUILD)/3_1_global_place.odb flow/place.tcl flow/report.t
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/reports/3_place_boxes.tsv $(BUILD)/3_place.png
 
 cts: $(BUILD)/4_cts.odb
-$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl flow/memory_clocks.tcl flow/clock_htree.tcl flow/clock_leaves.tcl flow/clock_moves.tcl flow/divider_taps.tcl flow/crossing_evening.tcl flow/scan_reorder.tcl flow/scan_report.tcl flow/port_registers.tcl flow/report.tcl $(FUNC_SDC)
-ifeq ($(CLOCK_TREE),htree)
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl flow/clock_htree.tcl flow/clock_leaves.tcl flow/clock_moves.tcl flow/crossing_evening.tcl flow/scan_reorder.tcl flow/scan_report.tcl flow/port_registers.tcl flow/report.tcl $(FUNC_SDC)
 	VIEW_CORNER=ss CTS_TREE_ONLY=1 $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_1_cts_tree.log
 	CTS_FROM_TREE=1 $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
-else
-	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
-endif
 
 # hold repair, one mode and corner a session
 SHIFT_SDC := $(CURDIR)/constraints/sic_shift.sdc
@@ -79,123 +74,93 @@ $(BUILD)/4_5_hold_shift_ff.odb: $(BUILD)/4_4_hold_shift_ss.odb flow/hold.tcl flo
 # runs at the count that made the recorded database
 ROUTE_THREADS := 14
 route: $(BUILD)/5_route.odb
-$(BUILD)/5_route.odb: $(BUILD)/4_5_hold_shift_ff.odb flow/route.tcl flow/report.tcl $(FUNC_SDC)
+$(BUILD)/5_route.odb: $(BUILD)/4_5_hold_shift_ff.odb flow/route.tcl flow/trunk_route.tcl flow/report.tcl $(FUNC_SDC)
 	FLOW_THREADS=12 $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
-# ECO on the routed database, one step a session (flow/eco.tcl)
-# round A splits clock nets over the slew limit; round B resizes the port
-# register delay cells, moves cells of failing setup paths to SLVT, and adds
-# hold delay cells; round C splits clock nets again, sizes up drivers over the
-# slew and capacitance limits and adds hold delay cells again; rounds D and E
-# do the last two again with 10% and 20% slew margin, and round F once more
-# with 10%. each round ends in a new route, of every signal net up to round E
-# and only of the changed cells' nets in round F. round G adds hold delay
-# cells alone; round H sizes the slow clock gates of late branches and the
-# buffers they drive, by trial, and adds hold delay cells.
+# ECO on the routed database, in rounds of one step a session (flow/eco.tcl).
+# each round reads the extracted database before it: a TT session splits
+# clock nets over the slew limit; SS sessions size up drivers over the slew
+# and capacitance limits, bring the port registers and the stage behind them
+# into their insertion bands with delay cells, move cells of failing setup
+# paths to SLVT, size the gates of late clock branches and delay early
+# leaves; hold sessions of each mode and corner add delay cells; and the
+# changed cells' nets are routed again. a round that finds nothing to
+# change copies its database and ends the loop; ECO_ROUNDS is its limit.
+ECO_ROUNDS := 4
 ECO_DIR := $(BUILD)/eco
-# the rounds before F route every signal net again on the stock tree; on the
-# H-tree they route only the changed cells' nets, as F and G do
-ECO_EARLY_SCOPE := $(if $(filter htree,$(CLOCK_TREE)),touched,all)
 ECO_RUN := $(OPENROAD) flow/eco.tcl
-ECO_INPUTS := flow/eco.tcl flow/setup.tcl flow/report.tcl $(FUNC_SDC)
-ECO_B_EDITS := $(ECO_DIR)/b_port.tcl $(ECO_DIR)/b_setup.tcl
-ECO_C_EDITS := $(ECO_DIR)/c_clock.tcl $(ECO_DIR)/c_electrical.tcl
-ECO_D_EDITS := $(ECO_DIR)/d_electrical.tcl
-ECO_E_EDITS := $(ECO_DIR)/e_electrical.tcl
-ECO_F_EDITS := $(ECO_DIR)/f_electrical.tcl
-ECO_H_EDITS := $(ECO_DIR)/h_skew.tcl
-eco: $(BUILD)/5_9_eco.odb
+ECO_INPUTS := flow/eco.tcl flow/setup.tcl flow/trunk_route.tcl flow/clock_moves.tcl flow/report.tcl $(FUNC_SDC)
+# each route moves some nets over the slew limit, so the electrical step
+# works to 85% of it
+ECO_SLEW_FRACTION := 0.85
+ECO_HOLD_MARGIN := 12
+ECO_LAST := 5_eco_$(ECO_ROUNDS)
+eco: $(BUILD)/$(ECO_LAST).odb
 $(ECO_DIR):
 	mkdir -p $@
 $(BUILD)/%.spef: $(BUILD)/%.odb $(ECO_INPUTS)
 	ECO_STEP=extract ECO_FROM=$* $(ECO_RUN) 2>&1 | tee $(LOGS)/$*_extract.log
-$(ECO_DIR)/a_clock.tcl: $(BUILD)/5_route.spef $(ECO_INPUTS) | $(ECO_DIR)
-	ECO_STEP=clock ECO_FROM=5_route VIEW_CORNER=tt ECO_OUT=$@ $(ECO_RUN) 2>&1 | tee $(LOGS)/a_clock.log
-$(BUILD)/5_2_eco_clock.odb: $(ECO_DIR)/a_clock.tcl $(ECO_INPUTS)
-	FLOW_THREADS=$(ROUTE_THREADS) ECO_ROUTE_SCOPE=$(ECO_EARLY_SCOPE) ECO_STEP=route ECO_FROM=5_route ECO_TO=5_2_eco_clock ECO_EDITS=$< $(ECO_RUN) 2>&1 | tee $(LOGS)/5_2_eco_clock.log
-$(ECO_DIR)/b_port.tcl: $(BUILD)/5_2_eco_clock.spef flow/clock_moves.tcl $(ECO_INPUTS)
-	ECO_STEP=port ECO_FROM=5_2_eco_clock VIEW_CORNER=ss ECO_OUT=$@ $(ECO_RUN) 2>&1 | tee $(LOGS)/b_port.log
-$(ECO_DIR)/b_setup.tcl: $(ECO_DIR)/b_port.tcl $(ECO_INPUTS)
-	ECO_STEP=setup ECO_FROM=5_2_eco_clock VIEW_CORNER=ss ECO_EDITS=$< ECO_OUT=$@ $(ECO_RUN) 2>&1 | tee $(LOGS)/b_setup.log
-$(ECO_DIR)/c_clock.tcl: $(BUILD)/5_3_eco.spef $(ECO_INPUTS)
-	ECO_STEP=clock ECO_ROUND=c ECO_FROM=5_3_eco VIEW_CORNER=tt ECO_OUT=$@ $(ECO_RUN) 2>&1 | tee $(LOGS)/c_clock.log
-$(ECO_DIR)/c_electrical.tcl: $(ECO_DIR)/c_clock.tcl $(ECO_INPUTS)
-	ECO_STEP=electrical ECO_ROUND=c ECO_FROM=5_3_eco VIEW_CORNER=ss ECO_EDITS=$< ECO_OUT=$@ $(ECO_RUN) 2>&1 | tee $(LOGS)/c_electrical.log
-$(ECO_DIR)/d_electrical.tcl: $(BUILD)/5_4_eco.spef $(ECO_INPUTS)
-	ECO_STEP=electrical ECO_ROUND=d ECO_SLEW_FRACTION=0.9 ECO_LOAD_SHARE="0.5 0.5" ECO_FROM=5_4_eco VIEW_CORNER=ss ECO_OUT=$@ $(ECO_RUN) 2>&1 | tee $(LOGS)/d_electrical.log
-# after round D's route, pins at 211 and 287 ps before it read 376 and 333 ps
-$(ECO_DIR)/e_electrical.tcl: $(BUILD)/5_5_eco.spef $(ECO_INPUTS)
-	ECO_STEP=electrical ECO_ROUND=e ECO_SLEW_FRACTION=0.8 ECO_FROM=5_5_eco VIEW_CORNER=ss ECO_OUT=$@ $(ECO_RUN) 2>&1 | tee $(LOGS)/e_electrical.log
-# after round E's route, pins at 290 ps and less before it read up to 511 ps
-$(ECO_DIR)/f_electrical.tcl: $(BUILD)/5_6_eco.spef $(ECO_INPUTS)
-	ECO_STEP=electrical ECO_ROUND=f ECO_SLEW_FRACTION=0.9 ECO_FROM=5_6_eco VIEW_CORNER=ss ECO_OUT=$@ $(ECO_RUN) 2>&1 | tee $(LOGS)/f_electrical.log
+$(BUILD)/5_eco_0.odb: $(BUILD)/5_route.odb
+	cp $< $@
 
-# a hold round: $(1) its letter, $(2) the database it starts from, whose
-# parasitics it reads (round G has no edit scripts to stand for them), $(3) its
-# edit scripts, $(4) its hold margin in ps. FF and TT sessions of each mode give the steps that each
-# endpoint wants; the SS sessions take them, shift first, with setup watched.
-define eco_hold_round
-$(ECO_DIR)/$(1)_hold_func_ff.tsv $(ECO_DIR)/$(1)_hold_func_tt.tsv: $(ECO_DIR)/$(1)_hold_func_%.tsv: $(BUILD)/$(2).spef $(3) $(ECO_INPUTS)
-	ECO_STEP=hold ECO_ROUND=$(1) ECO_HOLD_MARGIN=$(4) ECO_FROM=$(2) ECO_EDITS="$(3)" ECO_OUT=$$@ VIEW_CORNER=$$* $(ECO_RUN) 2>&1 | tee $(LOGS)/$(1)_hold_func_$$*.log
-$(ECO_DIR)/$(1)_hold_shift_ff.tsv $(ECO_DIR)/$(1)_hold_shift_tt.tsv: $(ECO_DIR)/$(1)_hold_shift_%.tsv: $(BUILD)/$(2).spef $(3) constraints/sic_shift.sdc $(ECO_INPUTS)
-	ECO_STEP=hold ECO_ROUND=$(1) ECO_HOLD_MARGIN=$(4) ECO_FROM=$(2) ECO_EDITS="$(3)" ECO_OUT=$$@ SDC=$(SHIFT_SDC) VIEW_CORNER=$$* $(ECO_RUN) 2>&1 | tee $(LOGS)/$(1)_hold_shift_$$*.log
-$(ECO_DIR)/$(1)_hold_shift_ss.tsv: $(addprefix $(ECO_DIR)/$(1)_hold_,func_ff.tsv func_tt.tsv shift_ff.tsv shift_tt.tsv) $(ECO_INPUTS)
-	ECO_STEP=hold ECO_ROUND=$(1) ECO_HOLD_MARGIN=$(4) ECO_FROM=$(2) ECO_EDITS="$(3)" ECO_OUT=$$@ SDC=$(SHIFT_SDC) VIEW_CORNER=ss ECO_SETUP_CAP=1 \
-	    ECO_WISH="$(addprefix $(ECO_DIR)/$(1)_hold_,func_ff.tsv func_tt.tsv shift_ff.tsv shift_tt.tsv)" $(ECO_RUN) 2>&1 | tee $(LOGS)/$(1)_hold_shift_ss.log
-$(ECO_DIR)/$(1)_hold_func_ss.tsv: $(ECO_DIR)/$(1)_hold_shift_ss.tsv $(ECO_INPUTS)
-	ECO_STEP=hold ECO_ROUND=$(1) ECO_HOLD_MARGIN=$(4) ECO_FROM=$(2) ECO_EDITS="$(3)" ECO_OUT=$$@ VIEW_CORNER=ss ECO_SETUP_CAP=1 ECO_WISH=$$< $(ECO_RUN) 2>&1 | tee $(LOGS)/$(1)_hold_func_ss.log
+# a session of round $(1) on database $(2): $(3) step, $(4) corner, $(5) edit
+# scripts before it, $(6) output. after a round that changed nothing ($(2).done)
+# it writes an empty output.
+eco_session = if [ -e $(BUILD)/$(2).done ]; then echo "\# $(2) needs no change" > $(6); else \
+	ECO_STEP=$(3) ECO_ROUND=r$(1) ECO_FROM=$(2) VIEW_CORNER=$(4) ECO_EDITS="$(5)" ECO_OUT=$(6) \
+	ECO_SLEW_FRACTION=$(ECO_SLEW_FRACTION) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(7) $(ECO_RUN) 2>&1 | tee $(LOGS)/$(notdir $(basename $(6))).log; fi
+
+# round $(1) from database $(2) to $(3)
+define eco_round
+R$(1) := $(addprefix $(ECO_DIR)/r$(1)_,clock.tcl electrical.tcl port.tcl band.tcl setup.tcl skew.tcl leaves.tcl)
+R$(1)_WISH := $(addprefix $(ECO_DIR)/r$(1)_hold_,func_ff.tsv func_tt.tsv shift_ff.tsv shift_tt.tsv)
+$(ECO_DIR)/r$(1)_clock.tcl: $(BUILD)/$(2).spef $(ECO_INPUTS) | $(ECO_DIR)
+	$$(call eco_session,$(1),$(2),clock,tt,,$$@)
+$(ECO_DIR)/r$(1)_electrical.tcl: $(ECO_DIR)/r$(1)_clock.tcl
+	$$(call eco_session,$(1),$(2),electrical,ss,$$^,$$@)
+$(ECO_DIR)/r$(1)_port.tcl: $(ECO_DIR)/r$(1)_electrical.tcl
+	$$(call eco_session,$(1),$(2),port,ss,$$(wordlist 1,2,$$(R$(1))),$$@)
+$(ECO_DIR)/r$(1)_band.tcl: $(ECO_DIR)/r$(1)_port.tcl
+	$$(call eco_session,$(1),$(2),band,ss,$$(wordlist 1,3,$$(R$(1))),$$@)
+$(ECO_DIR)/r$(1)_setup.tcl: $(ECO_DIR)/r$(1)_band.tcl
+	$$(call eco_session,$(1),$(2),setup,ss,$$(wordlist 1,4,$$(R$(1))),$$@)
+$(ECO_DIR)/r$(1)_skew.tcl: $(ECO_DIR)/r$(1)_setup.tcl
+	$$(call eco_session,$(1),$(2),skew,ss,$$(wordlist 1,5,$$(R$(1))),$$@)
+$(ECO_DIR)/r$(1)_leaves.tcl: $(ECO_DIR)/r$(1)_skew.tcl
+	$$(call eco_session,$(1),$(2),leaves,ss,$$(wordlist 1,6,$$(R$(1))),$$@)
+# FF and TT sessions of each mode give the steps that each endpoint wants;
+# the SS sessions take them, shift first, with setup watched
+$(ECO_DIR)/r$(1)_hold_func_ff.tsv $(ECO_DIR)/r$(1)_hold_func_tt.tsv: $(ECO_DIR)/r$(1)_hold_func_%.tsv: $(ECO_DIR)/r$(1)_leaves.tcl
+	$$(call eco_session,$(1),$(2),hold,$$*,$$(R$(1)),$$@)
+$(ECO_DIR)/r$(1)_hold_shift_ff.tsv $(ECO_DIR)/r$(1)_hold_shift_tt.tsv: $(ECO_DIR)/r$(1)_hold_shift_%.tsv: $(ECO_DIR)/r$(1)_leaves.tcl constraints/sic_shift.sdc
+	$$(call eco_session,$(1),$(2),hold,$$*,$$(R$(1)),$$@,SDC=$(SHIFT_SDC))
+$(ECO_DIR)/r$(1)_hold_shift_ss.tsv: $$(R$(1)_WISH)
+	$$(call eco_session,$(1),$(2),hold,ss,$$(R$(1)),$$@,SDC=$(SHIFT_SDC) ECO_SETUP_CAP=1 ECO_WISH="$$(R$(1)_WISH)")
+$(ECO_DIR)/r$(1)_hold_func_ss.tsv: $(ECO_DIR)/r$(1)_hold_shift_ss.tsv
+	$$(call eco_session,$(1),$(2),hold,ss,$$(R$(1)),$$@,ECO_SETUP_CAP=1 ECO_WISH=$$<)
+# a route retries a stop on a pin without an access point (DRT-1231) with
+# that pin's net routed again too, before it falls back to every net
+$(BUILD)/$(3).odb: $(ECO_DIR)/r$(1)_hold_func_ss.tsv
+	edits=$$$$(cat $$(R$(1)) | grep -cv '^\s*\(#\|$$$$\)'); \
+	delays=$$$$(awk -F'\t' '!/^#/ && NF > 1 && $$$$2 > 0' $$< | wc -l); \
+	echo "ECO round $(1): $$$$edits edits, $$$$delays delay cells"; \
+	if [ -e $(BUILD)/$(2).done ] || [ $$$$edits -eq 0 -a $$$$delays -eq 0 ]; then \
+	    cp $(BUILD)/$(2).odb $$@; cp $(BUILD)/$(2).spef $(BUILD)/$(3).spef; touch $(BUILD)/$(3).done; \
+	else \
+	    rm -f $(BUILD)/$(3).done; \
+	    FLOW_THREADS=$(ROUTE_THREADS) ECO_STEP=route ECO_ROUND=r$(1) ECO_ROUTE_SCOPE=touched ECO_ACCESS_RETRY=4 \
+	        ECO_FROM=$(2) ECO_TO=$(3) ECO_EDITS="$$(R$(1))" ECO_DELAYS=$$< $(ECO_RUN) 2>&1 | tee $(LOGS)/$(3).log; \
+	fi
 endef
-$(eval $(call eco_hold_round,b,5_2_eco_clock,$(ECO_B_EDITS),8))
-# round C's margin is wider: after round B's new route, 52 endpoints at FF
-# missed by up to 14.3 ps where the analysis had left 8 ps
-$(eval $(call eco_hold_round,c,5_3_eco,$(ECO_C_EDITS),12))
-# round D adds no clock edit, since the sinks of clock nets split in the same
-# round have no wires in its sessions: after round C, 11 endpoints at FF
-# missed by up to 10.6 ps on such sinks where the analysis had left 12 ps
-$(eval $(call eco_hold_round,d,5_4_eco,$(ECO_D_EDITS),12))
-$(eval $(call eco_hold_round,e,5_5_eco,$(ECO_E_EDITS),12))
-$(eval $(call eco_hold_round,f,5_6_eco,$(ECO_F_EDITS),12))
-# round G only adds hold delay cells: round F's load buffers shortened the
-# nets that they split, so one endpoint at FF lost 7.4 ps past what its
-# sessions had seen
-$(eval $(call eco_hold_round,g,5_7_eco,,12))
-
-$(BUILD)/5_3_eco.odb: $(ECO_DIR)/b_hold_func_ss.tsv $(ECO_B_EDITS) $(ECO_INPUTS)
-	FLOW_THREADS=$(ROUTE_THREADS) ECO_ROUTE_SCOPE=$(ECO_EARLY_SCOPE) ECO_STEP=route ECO_FROM=5_2_eco_clock ECO_TO=5_3_eco ECO_EDITS="$(ECO_B_EDITS)" ECO_DELAYS=$< \
-	    $(ECO_RUN) 2>&1 | tee $(LOGS)/5_3_eco.log
-$(BUILD)/5_4_eco.odb: $(ECO_DIR)/c_hold_func_ss.tsv $(ECO_C_EDITS) $(ECO_INPUTS)
-	FLOW_THREADS=$(ROUTE_THREADS) ECO_ROUTE_SCOPE=$(ECO_EARLY_SCOPE) ECO_STEP=route ECO_ROUND=c ECO_FROM=5_3_eco ECO_TO=5_4_eco ECO_EDITS="$(ECO_C_EDITS)" ECO_DELAYS=$< \
-	    $(ECO_RUN) 2>&1 | tee $(LOGS)/5_4_eco.log
-$(BUILD)/5_5_eco.odb: $(ECO_DIR)/d_hold_func_ss.tsv $(ECO_D_EDITS) $(ECO_INPUTS)
-	FLOW_THREADS=$(ROUTE_THREADS) ECO_ROUTE_SCOPE=$(ECO_EARLY_SCOPE) ECO_STEP=route ECO_ROUND=d ECO_FROM=5_4_eco ECO_TO=5_5_eco ECO_EDITS="$(ECO_D_EDITS)" ECO_DELAYS=$< \
-	    $(ECO_RUN) 2>&1 | tee $(LOGS)/5_5_eco.log
-$(BUILD)/5_6_eco.odb: $(ECO_DIR)/e_hold_func_ss.tsv $(ECO_E_EDITS) $(ECO_INPUTS)
-	FLOW_THREADS=$(ROUTE_THREADS) ECO_ROUTE_SCOPE=$(ECO_EARLY_SCOPE) ECO_STEP=route ECO_ROUND=e ECO_FROM=5_5_eco ECO_TO=5_6_eco ECO_EDITS="$(ECO_E_EDITS)" ECO_DELAYS=$< \
-	    $(ECO_RUN) 2>&1 | tee $(LOGS)/5_6_eco.log
-$(BUILD)/5_7_eco.odb: $(ECO_DIR)/f_hold_func_ss.tsv $(ECO_F_EDITS) $(ECO_INPUTS)
-	FLOW_THREADS=$(ROUTE_THREADS) ECO_STEP=route ECO_ROUND=f ECO_ROUTE_SCOPE=touched ECO_FROM=5_6_eco ECO_TO=5_7_eco ECO_EDITS="$(ECO_F_EDITS)" ECO_DELAYS=$< \
-	    $(ECO_RUN) 2>&1 | tee $(LOGS)/5_7_eco.log
-$(BUILD)/5_8_eco.odb: $(ECO_DIR)/g_hold_func_ss.tsv $(ECO_INPUTS)
-	FLOW_THREADS=$(ROUTE_THREADS) ECO_STEP=route ECO_ROUND=g ECO_ROUTE_SCOPE=touched ECO_FROM=5_7_eco ECO_TO=5_8_eco ECO_DELAYS=$< \
-	    $(ECO_RUN) 2>&1 | tee $(LOGS)/5_8_eco.log
-# round H: on the H-tree's fifth route, skew within clk_d4 missed 80 ps on a
-# path launched behind two ICGx4 gates with 52 ps edges (runs/clock_htree.rst).
-# its route retries a stop on a pin without an access point (DRT-1231) with
-# that pin's net routed again too, before it falls back to every net.
-$(ECO_DIR)/h_skew.tcl: $(BUILD)/5_8_eco.spef $(ECO_INPUTS) | $(ECO_DIR)
-	ECO_STEP=skew ECO_ROUND=h ECO_FROM=5_8_eco VIEW_CORNER=ss ECO_OUT=$@ $(ECO_RUN) 2>&1 | tee $(LOGS)/h_skew.log
-$(eval $(call eco_hold_round,h,5_8_eco,$(ECO_H_EDITS),12))
-$(BUILD)/5_9_eco.odb: $(ECO_DIR)/h_hold_func_ss.tsv $(ECO_H_EDITS) $(ECO_INPUTS)
-	FLOW_THREADS=$(ROUTE_THREADS) ECO_STEP=route ECO_ROUND=h ECO_ROUTE_SCOPE=touched ECO_ACCESS_RETRY=4 ECO_FROM=5_8_eco ECO_TO=5_9_eco ECO_EDITS="$(ECO_H_EDITS)" ECO_DELAYS=$< \
-	    $(ECO_RUN) 2>&1 | tee $(LOGS)/5_9_eco.log
+$(foreach round,$(shell seq 1 $(ECO_ROUNDS)),$(eval $(call eco_round,$(round),5_eco_$(shell expr $(round) - 1),5_eco_$(round))))
 
 finish: $(BUILD)/6_final.odb
-$(BUILD)/6_final.odb: $(BUILD)/5_9_eco.odb flow/finish.tcl flow/report.tcl $(FUNC_SDC)
-	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
+$(BUILD)/6_final.odb: $(BUILD)/$(ECO_LAST).odb flow/finish.tcl flow/report.tcl $(FUNC_SDC)
+	FINISH_FROM=$(ECO_LAST) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
 	$(PYTHON_EXE) flow/stream.py $(BUILD)/6_final.def $(BUILD)/6_final.gds 2>&1 | tee $(LOGS)/6_stream.log
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/reports/6_final_boxes.tsv $(BUILD)/6_final.png
 
-STAGE_FILES := 2_floorplan 3_1_global_place 3_place 4_cts 4_2_hold_ss 5_route 5_2_eco_clock 6_final
+STAGE_FILES := 2_floorplan 3_1_global_place 3_place 4_cts 4_2_hold_ss 5_route 5_eco_1 6_final
 $(addprefix redo-,$(STAGES)): redo-%:
 	position=$$(echo $(STAGES) | tr ' ' '\n' | grep -nx $* | cut -d: -f1); \
 	for file in $$(echo $(STAGE_FILES) | cut -d' ' -f$$position-); do rm -f $(BUILD)/$$file.odb; done

@@ -150,3 +150,72 @@ fix or the reason for none, and the testbench run (``tb/sic_tb.v``,
      - The integration notes state 350 and 420 ps as targets, and a tree
        that comes out earlier is padded to them.
      - clock tree run in ``runs/`` with the insertion-delay report
+
+Port-register padding
+---------------------
+
+The padding of the port-register branches and the faster clk_core trunk
+were reviewed in the same way before they were built, by a reading that had
+no part in the plan for them. Skew is capture less launch arrival, after the
+credit of the shared clock path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The search for port registers finds the second stage of the clk_d4
+       reset synchronizer (``sched_ready`` is qualified by the clk_d4
+       reset), and the rule for the stage behind a padded register then
+       delays nearly every clk_d4 register, whose synchronous resets it
+       launches: a crossing pair reaches 87.7 ps.
+     - high
+     - Reset synchronizers stay at their clock's mean, and the searches do
+       not follow nets of more than 16 loads. The specification states the
+       exception.
+     - band step of the ECO (its log names the synchronizer kept)
+   * - P2
+     - The stage behind the padded ``sample_valid`` includes ``restart``,
+       which launches the worst setup path (+6.5 ps at func SS). A 22.6 ps
+       move makes it -16.1 ps.
+     - high
+     - A register is moved only where the paths it launches keep the move
+       plus the ECO's 10 ps setup margin.
+     - band step (``restart`` left at 311.0 ps for 10.4 ps of slack)
+   * - P3
+     - The transmit crossing: clk_d2 port registers aimed at 395 ps against
+       clk_core capture registers capped at 340 ps give a gap of 55 ps, and
+       -82.9 ps after credit at the edges of the tolerances.
+     - high
+     - Judged on the routed result by the clock report's crossing row. The
+       band step aims every divided clock at 395 ps.
+     - clock report, clk_d2 to clk_core row
+   * - P4
+     - A tolerance of 10 ps about an aim 25 ps below the target, with about
+       20 ps of error between the tree stage's estimates and the routed
+       arrivals, puts registers above the target (354.1 ps for clk_core).
+     - high
+     - The padding is made on extracted wires by the ECO's band step, which
+       measures every trial chain in the timer, and each round repeats it.
+     - band step, clock report section e
+   * - P5
+     - The faster trunk changes the estimate error that a tree-stage
+       padding would rely on, since the tree stage estimates every clock
+       wire on M5.
+     - high
+     - As P4: the padding comes after routing.
+     - band step
+   * - P6
+     - The port budgets count from the register nearest the mean of all the
+       registers of a clock, not from the port registers, so padded port
+       registers sit up to about 85 ps after the reference.
+     - medium
+     - The specification states the reference. Outputs keep windows of
+       1,604 ps and more; inputs with a minimum delay of zero get the data
+       delay from hold repair.
+     - sign-off's port and hold checks

@@ -936,13 +936,25 @@ clock lies above the target.
 The width of the band comes from the 80 ps skew limit. Two blocks built to
 the same band stay within 40 ps of each other at the registers between
 them, which leaves the other 40 ps of the limit for on-chip variation and
-placement spread. The port budgets need the band as well. Sign-off counts
-them from the mean arrival at the port registers, and a neighbour counts
-its own the same way, so the two budgets of a path between the blocks
-refer to clock edges as far apart as the two means. With both means in the
-band, that is at most 40 ps. A tree that comes out early is padded at the
-root of its port-register branches, and the stage behind a padded port
-register moves with it where the skew limit needs it.
+placement spread. The port budgets count from the register nearest the
+mean arrival of all the registers of its clock (the SDC takes it as the
+reference pin), not from the port registers, so a port register in its band
+sits up to about 85 ps after that reference on a tree whose mean lies near
+310 ps. The offset lies inside the block's window (Timing budgets): an
+output loses it from its window, and an input with a minimum delay of zero
+needs that much data delay more, which hold repair gives it. A tree that
+comes out early is padded at the root of its port-register branches, and
+the stage behind a padded port register moves with it where the skew limit
+needs it. The padding is made on extracted wires by the ECO's band step,
+because the tree stage's estimates read arrivals about 20 ps early.
+
+The second stage of the clk_d4 reset synchronizer is a register on a port
+path (``sched_ready`` is qualified by the clk_d4 reset) and lies outside the
+rule. It launches the synchronous reset of every clk_d4 register, so it
+stays at its clock's mean: in the band it would sit about 80 ps after the
+earliest of them. A neighbour samples ``sched_ready`` against a 3764.71 ps
+period, so its earlier launch costs setup margin that is there and adds
+hold margin.
 
 The clock tree is being changed. The port-register branches are being
 padded into their bands, and the clk_core trunk is being reworked to bring

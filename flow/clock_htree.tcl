@@ -35,18 +35,14 @@ set htree_buffer_sizes {4 BUFx4f_ASAP7_75t_SL 8 BUFx8_ASAP7_75t_SL 1000000 BUFx1
 # buffer 30 um away slewed at 74 ps at global route
 set htree_reach_gates {10 ICGx2_ASAP7_75t_SL 25 ICGx4_ASAP7_75t_SL 1000000 ICGx8DC_ASAP7_75t_SL}
 set htree_reach_buffers {10 BUFx4f_ASAP7_75t_SL 25 BUFx8_ASAP7_75t_SL 1000000 BUFx12f_ASAP7_75t_SL}
-# branch buffers of the H-tree drive two children (a level per direction) or,
-# with HTREE_FANOUT=4, the four tips of an H (both directions in one level)
-set htree_fanout [expr {[info exists ::env(HTREE_FANOUT)] ? $::env(HTREE_FANOUT) : 2}]
-# trunk buffers at most this far apart (um)
-set htree_trunk_step 50.0
+# trunk buffers at most this far apart (um), for the wide M6 and M7 wire
+set htree_trunk_step 100.0
 # a gate is cloned for a region only for this many loads; fewer go to the
 # nearest clone
 set htree_min_loads 8
 # and drives at most this many clock gates of its region
 set htree_max_gate_loads 12
 set htree_ndr_name clock_trunk
-set htree_ndr_layers {M5 M6}
 
 set block [ord::get_db_block]
 proc htree_um {value} { expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])} }
@@ -464,24 +460,12 @@ foreach iterm [htree_loads [$block findNet clk_fab]] {
 set htree_branch_count 0
 set htree_trunk_nets {}
 proc htree_branch {x y dx dy columns rows first_region} {
-    global htree_columns htree_buffer htree_branch_count htree_trunk_nets htree_taps htree_fanout
+    global htree_columns htree_buffer htree_branch_count htree_trunk_nets htree_taps
     if {$columns == 1 && $rows == 1} {
         if {[dict exists $htree_taps $first_region]} { return [dict get $htree_taps $first_region] }
         return {}
     }
-    if {$htree_fanout == 4 && $columns > 1 && $rows > 1} {
-        # one buffer drives the four tips of an H: both directions at once
-        set hc [expr {$columns / 2}]
-        set hr [expr {$rows / 2}]
-        set children {}
-        foreach sy {-1 1} ry {0 1} {
-            foreach sx {-1 1} rx {0 1} {
-                lappend children [htree_branch [expr {$x + $sx * $dx / 2}] [expr {$y + $sy * $dy / 2}] \
-                                      [expr {$dx / 2}] [expr {$dy / 2}] $hc $hr \
-                                      [expr {$first_region + $rx * $hc + $ry * $hr * $htree_columns}]]
-            }
-        }
-    } elseif {$columns >= $rows && $columns > 1} {
+    if {$columns >= $rows && $columns > 1} {
         set half [expr {$columns / 2}]
         set children [list [htree_branch [expr {$x - $dx / 2}] $y [expr {$dx / 2}] $dy $half $rows $first_region] \
                            [htree_branch [expr {$x + $dx / 2}] $y [expr {$dx / 2}] $dy $half $rows [expr {$first_region + $half}]]]
@@ -534,18 +518,20 @@ for {set k 0} {$k < $htree_trunk_buffers} {incr k} {
 }
 [[lindex $htree_top 0] findITerm A] connect $htree_previous_net
 
-# the trunk and the H-tree run on M5 and M6 with double spacing. the rule
-# names every routing layer, the others at their own spacing: with M5 and M6
-# alone the global router's parasitics estimate crashed on a segment of such
-# a net on another layer. double width too left three rect-only violations
-# at the jogs of one H-tree net on M5 after detailed routing.
+# the trunk and the H-tree run on M6 and M7 (trunk_route.tcl), with double
+# spacing on M5 to M7: about 12 ohm/um there against about 20 on M4 and M5,
+# which held about 330 um of the path to the farthest tap. a width of
+# 0.16 um, the next in the width table, broke the rect-only rule of M6 and
+# M7 at 250 places and shorted at 159 after the first pass of detailed
+# routing. the rule names every routing layer: with some alone the global
+# router's parasitics estimate crashed on a segment of such a net on
+# another layer.
 set htree_ndr [odb::dbTechNonDefaultRule_create $block $htree_ndr_name]
 foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] ne "ROUTING"} continue
-    set factor [expr {[$layer getName] in $htree_ndr_layers ? 2 : 1}]
     set rule [odb::dbTechLayerRule_create $htree_ndr $layer]
     $rule setWidth [$layer getWidth]
-    $rule setSpacing [expr {$factor * [$layer getSpacing]}]
+    $rule setSpacing [expr {([$layer getName] in {M5 M6 M7} ? 2 : 1) * [$layer getSpacing]}]
 }
 foreach net $htree_trunk_nets { $net setNonDefaultRule $htree_ndr }
 

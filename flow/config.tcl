@@ -74,18 +74,19 @@ set slvt_limit 0.35
 # clock tree
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set cts_root_buffer BUFx12_ASAP7_75t_SL
-# leaf clusters and the memories' own clock buffers are sized for the 60 ps
-# clock-pin slew limit at TT: the tree builder's own clusters and a BUFx4 at
-# each register file gave 72 ps on estimated wires and 132 ps once routed
+# leaf clusters are sized for the 60 ps clock-pin slew limit at TT: the tree
+# builder's own clusters gave 72 ps on estimated wires and 132 ps once routed
 set cts_cluster_size 16
 set cts_cluster_diameter 30
-set memory_clock_buffer BUFx12_ASAP7_75t_SL
 set delay_group_pins 4
 set cts_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : {}}]
-# stock: the tree builder's tree with divider gates moved to taps of it;
-# htree: the placed trunk, H-tree and regional gates of clock_htree.tcl
-set clock_tree_style [expr {[info exists ::env(CLOCK_TREE)] ? $::env(CLOCK_TREE) : "htree"}]
-# crossing registers evened leaf by leaf after the divider taps or the H-tree
+# insertion targets at SS (ps); registers on port paths lie in the band
+# [target - port_band_ps, target]
+set insertion_targets {clk_core 350 clk_d2 420 clk_d4 420 clk_fab 350}
+set port_band_ps 40
+# the aim below the target, inside the band
+set port_aim_ps 25
+# crossing registers evened leaf by leaf after the H-tree
 set crossing_evening [expr {[info exists ::env(CROSSING_EVENING)] ? $::env(CROSSING_EVENING) : 1}]
 
 # finishing

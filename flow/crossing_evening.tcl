@@ -10,10 +10,10 @@
 set crossing_tolerance_ps 20
 set crossing_delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
                           HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-# on the H-tree a late leaf's bypass overshot (worst leaf offset 35.3 ps
-# before the evening, 56.2 ps after), and the leaf evening has taken late
-# leaves up already, so there only early leaves are delayed
-set crossing_levels [expr {$clock_tree_style eq "htree" ? 0 : 3}]
+# a late leaf's bypass overshot (worst leaf offset 35.3 ps before the
+# evening, 56.2 ps after), and the leaf evening has taken late leaves up
+# already, so only early leaves are delayed
+set crossing_levels 0
 
 proc crossing_input {inst} {
     foreach pin {A CLK} {

@@ -1,6 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/report.tcl
-source $::env(FLOW_DIR)/memory_clocks.tcl
 
 # crossing registers
 proc register_clock_pin {pin} {
@@ -37,8 +36,8 @@ proc crossing_sets {} {
     return $found
 }
 
-# the tree and the memory clocks are kept as 4_1_cts_tree, so that the steps
-# after them can be run again from it (CTS_FROM_TREE=1)
+# the tree is kept as 4_1_cts_tree, so that the steps after it can be run
+# again from it (CTS_FROM_TREE=1)
 if {[info exists ::env(CTS_FROM_TREE)] && $::env(CTS_FROM_TREE)} {
     load_stage 4_1_cts_tree
     read_sdc $sdc_file
@@ -50,63 +49,35 @@ if {[info exists ::env(CTS_FROM_TREE)] && $::env(CTS_FROM_TREE)} {
     prepare_repair
     set block [ord::get_db_block]
 
-    if {$clock_tree_style eq "htree"} {
-        # with both corners loaded a divided clock's slow-corner arrival reads
-        # about 40 ps early (clk_d4 mean 289.1 ps against 328.9 ps in a session
-        # of SS alone), and the evening compares the divided clocks with
-        # clk_core, so the tree and its evening run in a session of SS alone
-        if {$corners ne "ss"} { error "the H-tree and its evening run with VIEW_CORNER=ss, not with $corners" }
-        source $::env(FLOW_DIR)/clock_htree.tcl
-        set ::clock_tree_built 1
-        read_sdc $sdc_file
-        set_propagated_clock [all_clocks]
-        estimate_parasitics -placement
-        source $::env(FLOW_DIR)/clock_moves.tcl
-        source $::env(FLOW_DIR)/clock_leaves.tcl
-        estimate_parasitics -placement
-        file mkdir $build/reports
-        set file [open $build/reports/4_1_cts_tree.txt w]
-        puts $file $leaf_summary
-        if {$crossing_evening} {
-            source $::env(FLOW_DIR)/crossing_evening.tcl
-            puts $file $crossing_summary
-        }
-        close $file
-    } else {
-        set memory_clocks [memory_clocks_detach]
-
-        # tree
-        # the tree builder delayed the clock into each divider and functional gate to
-        # the registers' own latency, and the trees behind the gates came on top of
-        # it (clk_d4 at 671 ps against 275 for clk_core), so it adds no such delay.
-        clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
-            -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-            -apply_ndr none -no_insertion_delay {*}$cts_options
-        repair_clock_nets
-
-        memory_clocks_attach $memory_clocks
+    # with both corners loaded a divided clock's slow-corner arrival reads
+    # about 40 ps early (clk_d4 mean 289.1 ps against 328.9 ps in a session
+    # of SS alone), and the evening compares the divided clocks with
+    # clk_core, so the tree and its evening run in a session of SS alone
+    if {$corners ne "ss"} { error "the clock tree runs with VIEW_CORNER=ss, not with $corners" }
+    source $::env(FLOW_DIR)/clock_htree.tcl
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    source $::env(FLOW_DIR)/clock_moves.tcl
+    source $::env(FLOW_DIR)/clock_leaves.tcl
+    estimate_parasitics -placement
+    file mkdir $build/reports
+    set file [open $build/reports/4_1_cts_tree.txt w]
+    puts $file $leaf_summary
+    if {$crossing_evening} {
+        source $::env(FLOW_DIR)/crossing_evening.tcl
+        puts $file $crossing_summary
     }
+    close $file
     save_stage 4_1_cts_tree
     if {[info exists ::env(CTS_TREE_ONLY)]} { exit 0 }
 }
 
 # port budgets follow the tree from here on
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# divider gates moved up the clk_core tree, and the crossing registers
-# toward the clk_core mean (the H-tree's evening ran with its tree)
+read_timing_sdc
 source $::env(FLOW_DIR)/clock_moves.tcl
-if {$clock_tree_style ne "htree"} {
-    source $::env(FLOW_DIR)/divider_taps.tcl
-    estimate_parasitics -placement
-    if {$crossing_evening} {
-        source $::env(FLOW_DIR)/crossing_evening.tcl
-        estimate_parasitics -placement
-    }
-}
 
 # scan order by clock leaf, now that the leaves exist
 source $::env(FLOW_DIR)/scan_reorder.tcl
@@ -134,18 +105,11 @@ foreach corner $corners {
         puts $file [format "mean arrival %s %s %.1f ps" $corner $clock [mean_clock_arrival $clock $corner]]
     }
 }
-if {$clock_tree_style ne "htree"} {
-    puts $file "\n$divider_summary"
-    puts $file $divider_header
-    foreach row $divider_rows { puts $file $row }
-} else {
-    set tree_report [open $build/reports/4_1_cts_tree.txt]
-    puts $file "\n[string trim [read $tree_report]]"
-    close $tree_report
-}
+set tree_report [open $build/reports/4_1_cts_tree.txt]
+puts $file "\n[string trim [read $tree_report]]"
+close $tree_report
 puts $file "\n$port_summary"
 puts $file [format "%-48s %-9s %7s %7s  %s" "register clock pin" clock before after "change (offsets from the mean, ps at SS)"]
 foreach line $port_table { puts $file $line }
-if {$crossing_evening && $clock_tree_style ne "htree"} { puts $file "\n$crossing_summary" }
 close $file
 save_stage 4_cts

@@ -2,8 +2,12 @@
 #   extract  parasitics of ECO_FROM, with the platform's via resistances
 #   clock    clock nets whose pin slew at TT exceeds eco_slew_ps are split
 #            among clones of their driver; writes the edit script ECO_OUT
-#   port     delay cells ahead of port registers are resized toward their
-#            clock's mean arrival at SS; writes the edit script ECO_OUT
+#   port     delay cells ahead of port registers are resized toward the
+#            aim of their insertion band at SS; writes the edit script ECO_OUT
+#   band     delay chains ahead of port registers still below their band,
+#            and the stage behind them; writes the edit script ECO_OUT
+#   leaves   a delay cell at the root of each clock leaf early at SS;
+#            writes the edit script ECO_OUT
 #   electrical  drivers of pins over the slew or capacitance limit are
 #            sized up; writes the edit script ECO_OUT
 #   setup    cells on paths under the setup margin at SS move to their
@@ -28,6 +32,7 @@
 # so swaps that are tried and taken back can leave its timing stale.
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/trunk_route.tcl
 
 proc eco_env {name {default ""}} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
@@ -42,7 +47,7 @@ set eco_slew_ps 55.0
 set eco_split_ps 80.0
 set eco_hold_margin_ps [eco_env ECO_HOLD_MARGIN 8.0]
 set eco_setup_margin_ps 10.0
-set eco_port_target_ps 20.0
+set eco_port_target_ps 12.0
 set eco_load_buffer BUFx4f_ASAP7_75t_SL
 set eco_largest_gate ICGx8DC_ASAP7_75t_SL
 # the skew step's bounds: a gate's output slew at SS, and how far its
@@ -188,32 +193,23 @@ proc eco_delay {pin masters} {
     dict set ::eco_chains $pin $chain
 }
 
+# worst setup slack of the paths that an instance launches
+proc eco_launch_slack {inst} {
+    set worst 1e30
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set worst [expr {min($worst, [eco_slack [eco_iterm_name $iterm] max])}]
+    }
+    return $worst
+}
+
 proc eco_open {} {
-    global build eco_from sdc_file
+    global build eco_from
     load_stage $eco_from
-    # the parasitics come before the SDC, whose port budgets are taken from
-    # the registers' mean clock arrival when it is read: read first, the SDC
-    # took that reference from arrivals without wires, and scan_en hold
-    # misses of 66 ps in shift mode at SS went unseen
     set spef $build/$eco_from.spef
     if {![file exists $spef]} { error "no parasitics $spef: run the extract step first" }
     read_spef $spef
-    # in a test mode (test_mode held at 1) the clock gates' SE is held at 1,
-    # and the timer then passes no clock edge through them, which left every
-    # register behind a gate untimed here (sign-off times them): scan_en hold
-    # misses of 66 ps at SS went unseen. their SE is held at 0 instead, ahead
-    # of the SDC so that its mean arrival counts those registers too (the
-    # same -66.3 ps as sign-off then), and their enable checks are left out.
-    set file [open $sdc_file]
-    set ::eco_test_mode [regexp {set_case_analysis\s+1\s+\[get_ports\s+\{?test_mode\}?\]} [read $file]]
-    close $file
-    if {$::eco_test_mode} {
-        set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ ICG*"] \
-                                 -filter "lib_pin_name == SE"]
-    }
-    set ::clock_tree_built 1
-    read_sdc $sdc_file
-    set_propagated_clock [all_clocks]
+    set ::eco_test_mode [read_timing_sdc]
     foreach file [eco_env ECO_EDITS] { source $file }
 }
 
@@ -440,10 +436,12 @@ switch $eco_step {
     port {
         # the delay cells that the clock tree stage put ahead of port
         # registers were chosen on estimated wires; each is resized to bring
-        # its registers nearest their clock's mean arrival at SS
+        # its registers nearest the aim of their insertion band at SS
         eco_open
         set means [dict create]
-        foreach clock {clk_core clk_d2 clk_d4 clk_fab} { dict set means $clock [mean_clock_arrival $clock ss] }
+        foreach clock {clk_core clk_d2 clk_d4 clk_fab} {
+            dict set means $clock [expr {[dict get $insertion_targets $clock] - $port_aim_ps}]
+        }
         source $::env(FLOW_DIR)/clock_moves.tcl
         proc eco_port_offsets {inst means} {
             # the arrivals are read from the timing graph, so it is brought up
@@ -476,11 +474,8 @@ switch $eco_step {
             if {![llength $offsets]} continue
             set worst [tcl::mathfunc::max {*}[lmap o $offsets {expr {abs($o)}}]]
             set before [[$inst getMaster] getName]
-            # sign-off holds port registers within 5% of the period of their
-            # clock's mean; those past half of that are resized
             set clock [port_delay_clock $inst]
-            set target [expr {max($eco_port_target_ps, 0.025 * [get_property [get_clocks $clock] period])}]
-            if {$worst <= $target} {
+            if {$worst <= $eco_port_target_ps} {
                 puts [format "port ECO: %-32s %-9s %-22s worst offset %6.1f ps, kept" $name $clock $before $worst]
                 continue
             }
@@ -497,6 +492,395 @@ switch $eco_step {
             if {$best ne $before} { puts $out [list eco_swap $name $best] }
         }
         close $out
+    }
+
+    band {
+        # registers on port paths below their insertion band at SS get a
+        # chain of delay cells ahead of their clock pins, shared by at most
+        # delay_group_pins registers of one leaf whose arrivals lie within
+        # 10 ps, and ending in a buffer, since an HB cell driving clock pins
+        # gave 163 ps of slew at TT. this runs on extracted wires, because
+        # the tree stage's estimates read arrivals about 20 ps early.
+        # registers one functional stage before or after a padded register,
+        # in a related clock, follow it where the gap would use up the skew
+        # limit. a move is refused where the paths that the register
+        # launches have less setup slack than the move. reset synchronizers
+        # and nets of more than eco_band_fanout loads are not followed:
+        # sched_ready is qualified by the clk_d4 reset, whose second stage
+        # launches the synchronous reset of every clk_d4 register, so it
+        # stays at the clock's mean.
+        eco_open
+        source $::env(FLOW_DIR)/clock_moves.tcl
+        set eco_band_fanout 16
+        set eco_band_tolerance_ps 10.0
+        set eco_band_gap_ps 55.0
+        set eco_band_lag_ps 50.0
+        set eco_band_headroom_ps 10.0
+        set eco_band_related {clk_core clk_d2 clk_d4}
+        set eco_band_inputs {sync_pulse tx_* rx_* sched_data* sched_valid ahb_h*}
+        set eco_band_outputs {res_* sched_ready ahb_hrdata* ahb_hreadyout ahb_hresp}
+        set eco_band_options {
+            {BUFx2_ASAP7_75t_SL}
+            {HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+            {HB2xp67_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+            {HB3xp67_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+            {HB4xp67_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+            {HB4xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+            {HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+            {HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+            {HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+        }
+        set block [ord::get_db_block]
+
+        proc band_register {inst} {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [regexp {^(ICG|DLL)} [$master getName]]} { return 0 }
+            return [expr {[$inst findITerm CLK] ne "NULL"}]
+        }
+        proc band_reset_sync {inst} { return [string match {u_rst_*} [$inst getName]] }
+        # the first registers that nets reach through logic, forward from a
+        # driver or backward from a load, over functional pins only
+        proc band_walk {start_nets output} {
+            upvar #0 eco_band_fanout fanout
+            set found [dict create]
+            set seen [dict create]
+            set nets $start_nets
+            while {[llength $nets]} {
+                set net [lindex $nets end]
+                set nets [lrange $nets 0 end-1]
+                if {$net eq "NULL" || [dict exists $seen [$net getName]] || [$net getSigType] eq "CLOCK"} continue
+                dict set seen [$net getName] 1
+                if {[$net getITermCount] > $fanout + 1} continue
+                foreach iterm [$net getITerms] {
+                    if {$output ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+                    set inst [$iterm getInst]
+                    if {[band_register $inst]} {
+                        if {$output || [[$iterm getMTerm] getName] ni {CLK SE SI}} { dict set found [$inst getName] $inst }
+                        continue
+                    }
+                    set master [$inst getMaster]
+                    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+                    foreach other [$inst getITerms] {
+                        if {$output ? [$other isInputSignal] : [$other isOutputSignal]} { lappend nets [$other getNet] }
+                    }
+                }
+            }
+            return [dict values $found]
+        }
+        proc band_neighbours {inst} {
+            set after {}
+            set before {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} { lappend after [$iterm getNet] }
+                if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE SI}} { lappend before [$iterm getNet] }
+            }
+            return [concat [band_walk $after 0] [band_walk $before 1]]
+        }
+        proc band_clock {inst} {
+            set pin [get_pins [$inst getName]/CLK]
+            return [lindex [dict keys [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]] 0]
+        }
+        proc band_arrival {inst} { return [clock_pin_arrival [get_pins [$inst getName]/CLK]] }
+        # a chain of masters between each group's leaf net and its clock pins
+        proc band_build {groups option tag} {
+            set block [ord::get_db_block]
+            set chains [dict create]
+            foreach {key group} $groups {
+                set iterms [lmap inst $group {$inst findITerm CLK}]
+                set net [[lindex $iterms 0] getNet]
+                set names {}
+                set index 0
+                foreach master $option {
+                    set name band_${tag}_[string map {{ } _} $key]_$index
+                    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+                    set new_net [odb::dbNet_create $block ${name}_net]
+                    $new_net setSigType CLOCK
+                    [$inst findITerm A] connect $net
+                    [$inst findITerm Y] connect $new_net
+                    foreach iterm $iterms { $iterm disconnect; $iterm connect $new_net }
+                    set net $new_net
+                    lappend names $name
+                    incr index
+                }
+                dict set chains $key $names
+            }
+            return $chains
+        }
+        proc band_unbuild {groups chains} {
+            set block [ord::get_db_block]
+            foreach {key group} $groups {
+                set names [dict get $chains $key]
+                if {![llength $names]} continue
+                set first [$block findInst [lindex $names 0]]
+                set leaf [[$first findITerm A] getNet]
+                foreach inst $group { set iterm [$inst findITerm CLK]; $iterm disconnect; $iterm connect $leaf }
+                foreach name [lreverse $names] {
+                    set inst [$block findInst $name]
+                    set net [[$inst findITerm Y] getNet]
+                    odb::dbInst_destroy $inst
+                    odb::dbNet_destroy $net
+                }
+            }
+        }
+        # every option is tried on all groups at once, and each group keeps
+        # the one that brings its mean arrival nearest its target
+        proc band_pad {groups targets tag} {
+            upvar #0 eco_band_options options
+            set trials [dict create]
+            set index 0
+            foreach option $options {
+                set chains [band_build $groups $option $tag]
+                sta::worst_slack_cmd max
+                foreach {key group} $groups {
+                    set offset 0.0
+                    foreach inst $group { set offset [expr {$offset + [band_arrival $inst] - [dict get $targets [$inst getName]]}] }
+                    dict set trials $key $index [expr {$offset / [llength $group]}]
+                }
+                band_unbuild $groups $chains
+                incr index
+            }
+            set chosen [dict create]
+            foreach {key group} $groups {
+                lassign [nearest_zero [dict get $trials $key]] best offset
+                dict set chosen $key [list [lindex $options $best] $offset]
+            }
+            return $chosen
+        }
+        # groups of registers of one leaf net within 10 ps of each other
+        proc band_groups {entries} {
+            upvar #0 delay_group_pins size
+            set groups [dict create]
+            set counts [dict create]
+            foreach entry $entries {
+                lassign $entry inst shift
+                set leaf [[$inst findITerm CLK] getNet]
+                set key "[$leaf getId] [expr {int(floor($shift / 10.0))}]"
+                dict incr counts $key
+                dict lappend groups "$key [expr {([dict get $counts $key] - 1) / $size}]" $inst
+            }
+            return $groups
+        }
+
+        sta::worst_slack_cmd max
+        set out [open $::env(ECO_OUT) w]
+        puts $out "# generated by flow/eco.tcl (band step) from $eco_from at [lindex $corners 0]: delay chains ahead of registers on port paths and the stage behind them"
+        set ports [dict create]
+        foreach pattern [concat $eco_band_inputs $eco_band_outputs] {
+            foreach bterm [$block getBTerms] {
+                if {![string match $pattern [$bterm getName]]} continue
+                set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+                foreach inst [band_walk [list [$bterm getNet]] $output] { dict set ports [$inst getName] $inst }
+            }
+        }
+        set targets [dict create]
+        set moves {}
+        set late 0
+        set kept_reset {}
+        dict for {name inst} $ports {
+            if {[band_reset_sync $inst]} { lappend kept_reset $name; continue }
+            set clock [band_clock $inst]
+            if {$clock eq ""} continue
+            set aim [expr {[dict get $insertion_targets $clock] - $port_aim_ps}]
+            set shift [expr {$aim - [band_arrival $inst]}]
+            dict set targets $name $aim
+            if {$shift < -$eco_band_tolerance_ps} { incr late; continue }
+            if {$shift <= $eco_band_tolerance_ps} continue
+            set slack [eco_launch_slack $inst]
+            if {$slack < $shift + $eco_setup_margin_ps} {
+                puts [format "band ECO: %s left at %.1f ps, its paths have %.1f ps of setup slack for a %.1f ps move" \
+                          $name [band_arrival $inst] $slack $shift]
+                continue
+            }
+            lappend moves [list $inst $shift]
+        }
+        puts "band ECO: [dict size $ports] port registers, [llength $moves] to delay, $late late, reset synchronizers kept at their clock's mean: $kept_reset"
+
+        # the stage behind each padded register, from the arrivals it will have
+        set stage_targets [dict create]
+        set moved_names [lmap entry $moves {[lindex $entry 0] getName}]
+        foreach entry $moves {
+            lassign $entry inst shift
+            set clock [band_clock $inst]
+            set arrival [expr {[band_arrival $inst] + $shift}]
+            foreach other [band_neighbours $inst] {
+                set other_name [$other getName]
+                if {[dict exists $ports $other_name] || [band_reset_sync $other]} continue
+                set other_clock [band_clock $other]
+                if {$other_clock eq ""} continue
+                if {$other_clock ne $clock && ($clock ni $eco_band_related || $other_clock ni $eco_band_related)} continue
+                set other_arrival [band_arrival $other]
+                if {$arrival - $other_arrival <= $eco_band_gap_ps} continue
+                set target [expr {min($arrival - $eco_band_lag_ps,
+                                      [dict get $insertion_targets $other_clock] - $eco_band_headroom_ps)}]
+                if {$target - $other_arrival <= $eco_band_tolerance_ps} continue
+                if {![dict exists $stage_targets $other_name] || $target > [dict get $stage_targets $other_name]} {
+                    dict set stage_targets $other_name $target
+                }
+            }
+        }
+        set stage_moves {}
+        dict for {name target} $stage_targets {
+            set inst [$block findInst $name]
+            set shift [expr {$target - [band_arrival $inst]}]
+            set slack [eco_launch_slack $inst]
+            if {$slack < $shift + $eco_setup_margin_ps} {
+                puts [format "band ECO: next stage %s left at %.1f ps, its paths have %.1f ps of setup slack for a %.1f ps move" \
+                          $name [band_arrival $inst] $slack $shift]
+                continue
+            }
+            dict set targets $name $target
+            lappend stage_moves [list $inst $shift]
+        }
+        puts "band ECO: [llength $stage_moves] registers of the next stage to delay"
+
+        # chains chosen by trial, then built and written
+        set groups [band_groups [concat $moves $stage_moves]]
+        set chosen [band_pad $groups $targets [string trimleft $::eco_round r]]
+        set count 0
+        foreach {key group} $groups {
+            lassign [dict get $chosen $key] option offset
+            set pins [lmap inst $group {eco_iterm_name [$inst findITerm CLK]}]
+            set xs [lmap inst $group {lindex [eco_iterm_xy [$inst findITerm CLK]] 0}]
+            set ys [lmap inst $group {lindex [eco_iterm_xy [$inst findITerm CLK]] 1}]
+            set x [format %.3f [eco_um [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]]
+            set y [format %.3f [eco_um [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
+            puts $out [format "# %s: %d registers, mean offset from the target %.1f ps with %s" [lindex $pins 0] \
+                           [llength $pins] $offset [join $option " + "]]
+            set index 0
+            foreach master $option {
+                set name band_$::eco_round[incr count]
+                puts $out [list eco_load_buffer $name $master $x $y $pins]
+                eco_load_buffer $name $master $x $y $pins
+                incr index
+            }
+        }
+        close $out
+        sta::worst_slack_cmd max
+        set worst 0.0
+        dict for {name target} $targets {
+            set inst [$block findInst $name]
+            set worst [expr {max($worst, abs([band_arrival $inst] - $target))}]
+        }
+        puts [format "band ECO at %s: %d groups, %d cells; worst offset from the aim after %.1f ps" [lindex $corners 0] \
+                  [dict size $groups] $count $worst]
+    }
+
+    leaves {
+        # leaf evening on extracted wires: the tree stage evens leaves on
+        # estimates, and once routed clk_d4's leaves spread over 52 ps, which
+        # set skew within the domain to 82.9 ps against 80. a leaf (the
+        # registers and memories below one second-stage cell) whose mean
+        # arrival at SS lies more than eco_leaf_tolerance_ps before its
+        # clock's mean gets one delay cell at its root, chosen by trial,
+        # unless the paths that its registers launch lack the setup slack.
+        # leaves of port registers are left to the band step.
+        eco_open
+        source $::env(FLOW_DIR)/clock_moves.tcl
+        set eco_leaf_tolerance_ps 12.0
+        set eco_leaf_options {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
+                              HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+        set block [ord::get_db_block]
+        proc leaf_sink_pin {iterm} {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set name [[$iterm getMTerm] getName]
+            if {[$master isBlock]} { return [expr {$name eq "clk"}] }
+            if {[regexp {^(ICG|DLL)} [$master getName]]} { return 0 }
+            return [expr {$name eq "CLK"}]
+        }
+        proc leaf_root {iterm} {
+            set net [$iterm getNet]
+            while {1} {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} { return $net }
+                set above [$driver getInst]
+                if {[regexp {^(ICG)} [[$above getMaster] getName]] || [string match htree_* [$above getName]]} { return $net }
+                set input [$above findITerm A]
+                if {$input eq "NULL" || [$input getNet] eq "NULL"} { return $net }
+                set net [$input getNet]
+            }
+        }
+        sta::worst_slack_cmd max
+        set leaves [dict create]
+        set ported [dict create]
+        foreach inst [$block getInsts] {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || ![leaf_sink_pin $iterm]} continue
+                set pin [get_pins [eco_iterm_name $iterm]]
+                set clocks [dict keys [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]]
+                if {[llength $clocks] != 1 || [lindex $clocks 0] ni {clk_core clk_d2 clk_d4}} continue
+                set root [leaf_root $iterm]
+                set key [list [lindex $clocks 0] [$root getName]]
+                dict lappend leaves $key [list $inst $pin]
+                set driver [[$iterm getNet] getFirstOutput]
+                if {$driver ne "NULL" && [regexp {^(band_|port_clock_delay_)} [[$driver getInst] getName]]} {
+                    dict set ported $key 1
+                }
+            }
+        }
+        set means [dict create]
+        foreach clock {clk_core clk_d2 clk_d4} { dict set means $clock [mean_clock_arrival $clock ss] }
+        proc leaf_offset {entries means clock} {
+            set total 0.0
+            foreach entry $entries { set total [expr {$total + [clock_pin_arrival [lindex $entry 1]]}] }
+            return [expr {$total / [llength $entries] - [dict get $means $clock]}]
+        }
+        set early {}
+        set refused 0
+        dict for {key entries} $leaves {
+            lassign $key clock root
+            if {[dict exists $ported $key]} continue
+            set offset [leaf_offset $entries $means $clock]
+            if {$offset >= -$eco_leaf_tolerance_ps} continue
+            set slack 1e30
+            foreach entry $entries { set slack [expr {min($slack, [eco_launch_slack [lindex $entry 0]])}] }
+            if {$slack < -$offset + $eco_setup_margin_ps} { incr refused; continue }
+            lappend early $key
+        }
+        puts "leaf ECO: [dict size $leaves] leaves, [llength $early] early by more than $eco_leaf_tolerance_ps ps, $refused refused for setup"
+
+        # every option on all early leaves at once; each leaf keeps the one
+        # that brings it nearest its clock's mean
+        set trials [dict create]
+        foreach master $eco_leaf_options {
+            set made {}
+            foreach key $early {
+                set root [$block findNet [lindex $key 1]]
+                set loads [lmap iterm [$root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+                set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] leaf_trial_[llength $made]]
+                set net [odb::dbNet_create $block leaf_trial_[llength $made]_net]
+                $net setSigType CLOCK
+                [$inst findITerm A] connect $root
+                [$inst findITerm Y] connect $net
+                foreach iterm $loads { $iterm disconnect; $iterm connect $net }
+                lappend made [list $key $inst $net $loads]
+            }
+            sta::worst_slack_cmd max
+            foreach entry $made {
+                lassign $entry key inst net loads
+                dict set trials $key $master [leaf_offset [dict get $leaves $key] $means [lindex $key 0]]
+                set root [$block findNet [lindex $key 1]]
+                foreach iterm $loads { $iterm disconnect; $iterm connect $root }
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $net
+            }
+        }
+        set out [open $::env(ECO_OUT) w]
+        puts $out "# generated by flow/eco.tcl (leaves step) from $eco_from at [lindex $corners 0]: a delay cell at the root of each leaf early by more than $eco_leaf_tolerance_ps ps"
+        set count 0
+        foreach key $early {
+            lassign [nearest_zero [dict get $trials $key]] best offset
+            set root [$block findNet [lindex $key 1]]
+            set loads [lmap iterm [$root getITerms] {expr {[$iterm isInputSignal] ? [eco_iterm_name $iterm] : [continue]}}]
+            set driver [[$root getFirstOutput] getInst]
+            lassign [$driver getLocation] x y
+            set name leaf_$::eco_round[incr count]
+            puts $out [format "# %s %s: %.1f ps from the mean with %s" {*}$key $offset $best]
+            puts $out [list eco_load_buffer $name $best [format %.3f [eco_um $x]] [format %.3f [eco_um $y]] $loads]
+            eco_load_buffer $name $best [eco_um $x] [eco_um $y] $loads
+        }
+        close $out
+        puts "leaf ECO at [lindex $corners 0]: $count delay cells"
     }
 
     electrical {
@@ -860,6 +1244,7 @@ switch $eco_step {
         global_route -congestion_iterations 30 -congestion_report_file $build/reports/$::env(ECO_TO)_congestion.rpt -verbose
         repair_antennas -iterations 5 -ratio_margin 20
         check_placement
+        trunk_guides_high
         # with ECO_ACCESS_RETRY=N, a route that stops on pins without an
         # access point (DRT-1231) is run again up to N times, each time with
         # the wires of the nets on the pins it named removed as well, before
@@ -870,6 +1255,10 @@ switch $eco_step {
             detailed_route -output_drc $build/reports/$::env(ECO_TO)_drc.rpt -droute_end_iter 64 -verbose 1
         }
         set drt_log $build/logs/$::env(ECO_TO)_drt.log
+        # an incremental route finds access points only for the pins of the
+        # nets it routes, and stops (DRT-1231) when its repair rips up an
+        # untouched net beside them, on scan enables and scan inputs here
+        if {[eco_env ECO_PIN_ACCESS 1]} { pin_access }
         set stopped [catch {tee -file $drt_log eco_detailed_route} message]
         for {set try 1} {$stopped && $try <= [eco_env ECO_ACCESS_RETRY 0]} {incr try} {
             set in [open $drt_log]
@@ -894,12 +1283,14 @@ switch $eco_step {
             }
             puts "ECO: detailed routing stopped ($message) on [expr {[llength $pins] / 2}] pins; try $try with the wires of $count more nets removed"
             global_route -congestion_iterations 30 -congestion_report_file $build/reports/$::env(ECO_TO)_congestion.rpt -verbose
+            trunk_guides_high
             set stopped [catch {tee -file $drt_log eco_detailed_route} message]
         }
         if {$stopped} {
             puts "ECO: detailed routing stopped ($message); the clock nets are routed again too"
             puts "ECO: wires of [eco_unroute_all $block $touched 0] nets removed"
             global_route -congestion_iterations 30 -congestion_report_file $build/reports/$::env(ECO_TO)_congestion.rpt -verbose
+            trunk_guides_high
             detailed_route -output_drc $build/reports/$::env(ECO_TO)_drc.rpt -droute_end_iter 64 -verbose 1
         }
         # saved ahead of the reports

@@ -9,17 +9,15 @@ source $::env(FLOW_DIR)/report.tcl
 set corner [lindex $corners 0]
 if {[llength $corners] != 1} { error "hold repair needs one corner in VIEW_CORNER" }
 load_stage $::env(HOLD_FROM)
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
 prepare_repair
+estimate_parasitics -placement
+read_timing_sdc
 # the delay cells that the platform bars mend a hold miss with one cell
 # where buffers took three or more, and the repair gave up on the
 # clk_core to clk_d4 snapshot paths at two buffers each
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 
 set_placement_padding -global -left 1 -right 1
-estimate_parasitics -placement
 if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -max_passes 30 \
         -max_buffer_percent $hold_buffer_percent} message]} {
     puts "hold repair stopped: $message"

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/trunk_route.tcl
 
 load_stage 4_5_hold_shift_ff
 set ::clock_tree_built 1
@@ -26,6 +27,9 @@ global_route -end_incremental
 # antennas
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement
+
+# trunk and H-tree on M6 and M7
+trunk_guides_high
 save_stage 5_1_global_route
 
 # detailed route

@@ -45,6 +45,30 @@ proc find_macro {pattern} {
     return [lindex $found 0]
 }
 
+# constraints after the tree, timed as sign-off times them
+# the parasitics must be there first, because the SDC takes its port budgets
+# from the registers' mean clock arrival when it is read: read before them,
+# it took that reference from arrivals without wires, and scan_en hold
+# misses of 66 ps in shift mode at SS went unseen. in a test mode (test_mode
+# held at 1) the clock gates' SE is held at 1, and the timer then passes no
+# clock edge through them, which left every register behind a gate untimed
+# (sign-off times them), so their SE is held at 0 instead, ahead of the SDC
+# so that its mean arrival counts those registers too.
+proc read_timing_sdc {} {
+    global sdc_file
+    set file [open $sdc_file]
+    set test_mode [regexp {set_case_analysis\s+1\s+\[get_ports\s+\{?test_mode\}?\]} [read $file]]
+    close $file
+    if {$test_mode} {
+        set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ ICG*"] \
+                                 -filter "lib_pin_name == SE"]
+    }
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+    return $test_mode
+}
+
 # a net that takes an instance's name makes the written netlist unreadable
 # (Verilog gives both one name space), so no stage is saved with one
 proc check_net_names {} {
