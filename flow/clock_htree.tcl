@@ -1,24 +1,6 @@
 # clk_core trunk, H-tree and regional taps
-# the tree builder alone gave one tree for clk_core whose divider gates and
-# functional gates each drove a second tree across the die: the RLS clk_d4
-# subtree (gate, four levels, a functional gate, three levels) was longer than
-# the whole clk_core tree, and no choice of tap for the gate could even the
-# crossings. here clk_core runs from its southwest pin in a placed trunk to
-# the core centre and in a placed H-tree to one tap in each region of a grid.
-# every clock gate, divider or functional, is cloned per region, so that each
-# region's registers hang below gates of their own region, and every register
-# is two cells below its tap:
-#   clk_core, free:  tap, core buffer, core leaf buffer, leaf tree
-#   clk_core, gated: tap, core buffer, functional gate, leaf tree
-#   divided, free:   tap, divider gate, divided leaf buffer, leaf tree
-#   divided, gated:  tap, divider gate, functional gate, leaf tree
-# the tree builder then builds only the leaf trees, each inside one region.
-# a region whose centre a macro covers is two parts, the loads west and east
-# of that macro's centre, each with a tap of its own: with one tap on the
-# macro's far side, the wires to the registers in the channel between the two
-# bank memories went round the memory (31 fF, about 165 um, on one stage-tap
-# leaf at global route), and those leaves came about 100 ps late once routed.
-# sourced by cts.tcl, which has loaded the placed database and the SDC.
+# every clock gate, divider or functional, is cloned per region, and the
+# tree builder then builds only the leaf trees, each inside one region.
 
 set htree_columns 4
 set htree_rows 4
@@ -88,7 +70,10 @@ proc htree_covering_macro {x y} {
 
 # the part of a region that holds a point: the region's number, or where a
 # macro covers the region's centre, the number and w or e for the side of
-# that macro's centre
+# that macro's centre. with one tap on the macro's far side, the wires to the
+# registers in the channel between the two bank memories went round the
+# memory (31 fF, about 165 um, on one leaf at global route), and those leaves
+# came about 100 ps late once routed.
 proc htree_part_of_point {x y} {
     set region [htree_region_of_point $x $y]
     set macro [htree_covering_macro {*}[htree_region_centre $region]]

@@ -1,35 +1,8 @@
-# ECO on the routed database, one step a session (ECO_STEP):
-#   extract  parasitics of ECO_FROM, with the platform's via resistances
-#   clock    clock nets whose pin slew at TT exceeds eco_slew_ps are split
-#            among clones of their driver; writes the edit script ECO_OUT
-#   port     delay cells ahead of port registers are resized toward the
-#            aim of their insertion band at SS; writes the edit script ECO_OUT
-#   band     delay chains ahead of port registers still below their band,
-#            and the stage behind them; writes the edit script ECO_OUT
-#   leaves   a delay cell at the root of each clock leaf early at SS;
-#            writes the edit script ECO_OUT
-#   electrical  drivers of pins over the slew or capacitance limit are
-#            sized up; writes the edit script ECO_OUT
-#   setup    cells on paths under the setup margin at SS move to their
-#            SLVT flavour; writes the edit script ECO_OUT
-#   skew     clock gates with a slow output edge at SS whose registers
-#            arrive late in their clock, and the buffers they drive, are
-#            sized by trial; writes the edit script ECO_OUT
-#   hold     delay cells at hold endpoints of one mode (SDC) and one corner
-#            (VIEW_CORNER), tried on the extracted parasitics; reads the
-#            wishes of earlier sessions (ECO_WISH) and writes ECO_OUT
-#   route    applies ECO_EDITS and the delay cells of ECO_DELAYS, legalizes
-#            only the new and moved cells, routes the signal nets again from
-#            a new global route, keeping the wires of untouched clock nets,
-#            and saves ECO_TO
-# Analysis steps load ECO_FROM, its parasitics and the edit scripts ECO_EDITS.
-# A cell added in a session has no parasitics there: its nets count pin
-# capacitance only, so a delay cell's input wire is missed (up to 6 ps of hold
-# slack seen on one endpoint, pessimistic for hold), and the route step's
-# result is judged by extraction and sign-off, not by these sessions. The
-# setup session's own closing report is not relied on either: once it read
-# -469.8 ps, where a fresh session replaying the same swaps read -3.3 ps,
-# so swaps that are tried and taken back can leave its timing stale.
+# ECO on the routed database, one step a session (ECO_STEP)
+# a cell added in a session has no parasitics there, so its nets count pin
+# capacitance only (a delay cell's input wire is missed, up to 6 ps of hold
+# slack on one endpoint), and the route step's result is judged by the next
+# round's extraction and by sign-off, not by these sessions.
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/report.tcl
 source $::env(FLOW_DIR)/trunk_route.tcl
