@@ -1228,10 +1228,6 @@ switch $eco_step {
             detailed_route -output_drc $build/reports/$::env(ECO_TO)_drc.rpt -droute_end_iter 64 -verbose 1
         }
         set drt_log $build/logs/$::env(ECO_TO)_drt.log
-        # an incremental route finds access points only for the pins of the
-        # nets it routes, and stops (DRT-1231) when its repair rips up an
-        # untouched net beside them, on scan enables and scan inputs here
-        if {[eco_env ECO_PIN_ACCESS 1]} { pin_access }
         set stopped [catch {tee -file $drt_log eco_detailed_route} message]
         for {set try 1} {$stopped && $try <= [eco_env ECO_ACCESS_RETRY 0]} {incr try} {
             set in [open $drt_log]
