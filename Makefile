@@ -94,6 +94,10 @@ ECO_INPUTS := flow/eco.tcl flow/setup.tcl flow/trunk_route.tcl flow/clock_moves.
 # works to 85% of it
 ECO_SLEW_FRACTION := 0.85
 ECO_HOLD_MARGIN := 12
+# the band step is off: padding port registers into their bands broke the
+# skew limit at the reset synchronizers and on the transmit crossing (up to
+# 168.5 ps at SS) and took clk_d2 to 436.1 ps (runs/port_bands.rst)
+ECO_BAND := 0
 ECO_LAST := 5_eco_$(ECO_ROUNDS)
 eco: $(BUILD)/$(ECO_LAST).odb
 $(ECO_DIR):
@@ -121,7 +125,7 @@ $(ECO_DIR)/r$(1)_electrical.tcl: $(ECO_DIR)/r$(1)_clock.tcl
 $(ECO_DIR)/r$(1)_port.tcl: $(ECO_DIR)/r$(1)_electrical.tcl
 	$$(call eco_session,$(1),$(2),port,ss,$$(wordlist 1,2,$$(R$(1))),$$@)
 $(ECO_DIR)/r$(1)_band.tcl: $(ECO_DIR)/r$(1)_port.tcl
-	$$(call eco_session,$(1),$(2),band,ss,$$(wordlist 1,3,$$(R$(1))),$$@)
+	$$(if $$(filter 1,$(ECO_BAND)),$$(call eco_session,$(1),$(2),band,ss,$$(wordlist 1,3,$$(R$(1))),$$@),echo "\# band step off (ECO_BAND=0)" > $$@)
 $(ECO_DIR)/r$(1)_setup.tcl: $(ECO_DIR)/r$(1)_band.tcl
 	$$(call eco_session,$(1),$(2),setup,ss,$$(wordlist 1,4,$$(R$(1))),$$@)
 $(ECO_DIR)/r$(1)_skew.tcl: $(ECO_DIR)/r$(1)_setup.tcl
