@@ -20,7 +20,7 @@ OPENROAD := openroad -no_splash -exit
 STAGES := floorplan global-place place cts hold route eco finish
 
 .PHONY: all synth units floorplan global-place place cts hold route finish eco views signoff early \
-        check-floorplan layout-checks bumps ci bench model-test phase-sim xprop-sim scan-sim clock-report netlist record views-readback phase-table crossing-report clean $(addprefix redo-,$(STAGES))
+        check-floorplan layout-checks bumps ci bench model-test phase-sim xprop-sim scan-sim clock-report netlist record views-readback phase-table crossing-report pins pictures clean $(addprefix redo-,$(STAGES))
 
 all: finish
 
@@ -219,6 +219,15 @@ scan-sim: $(BUILD)/6_final.odb
 
 clock-report: $(BUILD)/6_final.odb
 	scripts/clock_report.sh $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/reports/clock_report.txt
+
+# doc/pins.rst, the pin table of the final database; PIN_RUN names the run
+PIN_RUN ?= the database $(BUILD)/6_final.odb
+pins: $(BUILD)/6_final.odb scripts/pin_table.tcl
+	PIN_DB=$(BUILD)/6_final.odb PIN_OUT=doc/pins.rst PIN_RUN="$(PIN_RUN)" $(OPENROAD) -threads 1 scripts/pin_table.tcl 2>&1 | tee $(LOGS)/pin_table.log
+
+# runs/clock_structure.png and runs/routed_die.png from the final database
+pictures: $(BUILD)/6_final.odb
+	$(PYTHON_EXE) scripts/layout_picture.py $< runs/clock_structure.png runs/routed_die.png
 
 # doc/crossing_skew.rst from the clock report of the final database; the
 # verdict stays with clock-report, and the reader refuses an incomplete report
