@@ -829,8 +829,9 @@ tap, and only the two cells and the leaf tree below the tap are their own
      - Built as
    * - Trunk
      - north from the clk_core pin to the height of the core centre, then
-       east to the centre, about 188 um; a BUFx12f at the pin and at most
-       every 50 um, four in all
+       east to the centre, about 190 um; a BUFx12f at the pin and at most
+       every 100 um, two in all (four, 50 um apart, on the signed-off
+       database)
    * - H-tree
      - binary from the core centre, its levels alternating between x and y,
        over a grid of 4 x 4 regions of 58.4 x 36.5 um; 15 branch buffers
@@ -850,8 +851,10 @@ tap, and only the two cells and the leaf tree below the tap are their own
      - built by the tree builder inside one region, clusters of 16 sinks
        within 30 um, BUFx4, BUFx8 and BUFx12
    * - Routing
-     - trunk and H-tree nets (19) with a non-default rule of double spacing
-       on M5 and M6 at the default width; every clock net on M4 to M7
+     - trunk and H-tree nets with a non-default rule of double spacing on
+       M5 to M7 at the default width, routed on M6 (horizontal) and M7
+       (vertical) from redrawn global-route guides; every other clock net
+       on M4 to M7
    * - clk_fab
      - a tree of its own from the north-edge pin, behind the shift-mode
        clock mux; delay cells ahead of the mux bring its mean arrival to
@@ -859,8 +862,13 @@ tap, and only the two cells and the leaf tree below the tap are their own
 
 The buffers and gates of the tree are SLVT, and the delay cells that even
 its leaves are not. The counts are those of the signed-off database of
-commit ff2eaa7. Double width on M5 and M6 left violations at the jogs of an
-H-tree net after detailed routing, so only the spacing is doubled.
+commit ff2eaa7. The global router put the trunk and H-tree on M4 and M5
+(about 20 ohm/um, 109 um of the trunk on M4), so their guides are redrawn
+onto M6 and M7 (about 12 ohm/um). A width of 0.16 um there broke the layers'
+rect-only rule, and double width on M5 and M6 had left violations at the
+jogs of an H-tree net, so only the spacing is doubled. As an ECO on the
+signed-off database, the M6 and M7 trunk with two stages brought clk_core
+from 373.0 to 346.3 ps at SS (runs/clock_trunk.rst).
 
 Every clock gate is cloned per region of its loads, so that each region's
 registers hang below gates of their own region. A divider gate gets a clone
@@ -956,10 +964,12 @@ earliest of them. A neighbour samples ``sched_ready`` against a 3764.71 ps
 period, so its earlier launch costs setup margin that is there and adds
 hold margin.
 
-The clock tree is being changed. The port-register branches are being
-padded into their bands, and the clk_core trunk is being reworked to bring
-clk_core within its target. The parts above are the signed-off tree, and
-the figures that it gives are in the table under As built.
+The port-register bands are not met. Padding them breaks the skew limit
+where a padded register meets a register that cannot move with it: the
+reset synchronizers, which stay at their clock's mean, and the clk_core
+basis stage behind the transmit port registers, which may not pass 350 ps
+(runs/port_bands.rst). The figures of the signed-off tree are in the table
+under As built.
 
 Crossing budget
 ~~~~~~~~~~~~~~~
@@ -996,12 +1006,13 @@ As built
 
 This table holds the figures of the clock tree as built, each marked with
 its run. "Signed off" is the clock report on the signed-off database of
-commit ff2eaa7 (runs/clock_htree_route5h.txt). "Fourth route" is the
+commit ff2eaa7, every register pair examined
+(runs/clock_report_signed_off.txt). "Trunk ECO" is the same database with
+the trunk and H-tree on M6 and M7 and two trunk stages (runs/clock_trunk.rst).
+"Fourth route" is the
 clk_core path of register ``est_index[0]`` on the fourth route of the
 H-tree (runs/clock_htree.rst, "Fourth route"). Skew figures are after
-credit, setup side / hold side, in ps. The report reads the 2,000 worst
-setup and hold ends of clk_core and clk_d4, not every register pair. The
-insertion delays per clock at SS and FF are in the integration notes
+credit, setup side / hold side, in ps. The insertion delays per clock at SS and FF are in the integration notes
 (Clock insertion as built).
 
 .. list-table::
@@ -1032,9 +1043,19 @@ insertion delays per clock at SS and FF are in the integration notes
      -
      - 130
      - Fourth route
+   * - clk_core insertion, max (mean)
+     - 373.0 (333.7)
+     - 252.7 (226.6)
+     - 350
+     - Signed off
+   * - clk_core insertion, max (mean)
+     - 346.3 (308.1)
+     - 235.5 (210.2)
+     - 350
+     - Trunk ECO
    * - Skew within clk_core
-     - -67.7 / 58.1
-     - -44.4 / 44.4
+     - -73.6 / 77.3
+     - -47.2 / 47.7
      - 80
      - Signed off
    * - Skew within clk_d2
@@ -1043,13 +1064,13 @@ insertion delays per clock at SS and FF are in the integration notes
      - 80
      - Signed off
    * - Skew within clk_d4
-     - -62.5 / 53.2
-     - -43.4 / 33.2
+     - -82.6 / 81.8
+     - -51.7 / 53.1
      - 80
      - Signed off
    * - Skew within clk_fab
-     - -7.2 / 7.5
-     - -5.4 / 5.6
+     - -7.6 / 7.5
+     - -5.8 / 5.6
      - 80
      - Signed off
    * - Crossing clk_d2 to clk_core (credit)
@@ -1078,13 +1099,13 @@ insertion delays per clock at SS and FF are in the integration notes
      - target
      - Signed off
    * - Port registers in their band
-     - not yet reported per interface
+     - ahb_ only; tx_, rx_, res_, sched_ below, sync_pulse 4 of 9 above
      -
      - band
-     - still to run
+     - Signed off
 
-Every skew and crossing figure of the signed-off database meets its
-limit, and clk_core misses its insertion target. On the fourth route the
+Every crossing figure of the signed-off database meets its limit; clk_core
+insertion, skew within clk_d4 and the port bands miss. On the fourth route the
 clk_core trunk and H-tree took 201 ps, where the plan gives them 170 ps.
 
 Timing budgets
