@@ -125,7 +125,7 @@ $(ECO_DIR)/r$(1)_electrical.tcl: $(ECO_DIR)/r$(1)_clock.tcl
 $(ECO_DIR)/r$(1)_port.tcl: $(ECO_DIR)/r$(1)_electrical.tcl
 	$$(call eco_session,$(1),$(2),port,ss,$$(wordlist 1,2,$$(R$(1))),$$@)
 $(ECO_DIR)/r$(1)_band.tcl: $(ECO_DIR)/r$(1)_port.tcl
-	$$(if $$(filter 1,$(ECO_BAND)),$$(call eco_session,$(1),$(2),band,ss,$$(wordlist 1,3,$$(R$(1))),$$@),echo "\# band step off (ECO_BAND=0)" > $$@)
+	$$(if $$(filter 1,$(ECO_BAND)),$$(call eco_session,$(1),$(2),band,ss,$$(wordlist 1,3,$$(R$(1))),$$@),echo "# band step off (ECO_BAND=0)" > $$@)
 $(ECO_DIR)/r$(1)_setup.tcl: $(ECO_DIR)/r$(1)_band.tcl
 	$$(call eco_session,$(1),$(2),setup,ss,$$(wordlist 1,4,$$(R$(1))),$$@)
 $(ECO_DIR)/r$(1)_skew.tcl: $(ECO_DIR)/r$(1)_setup.tcl
