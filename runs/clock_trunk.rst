@@ -74,3 +74,17 @@ same pairs as before), and the port registers lie further below their bands
 Not yet run: the change from the tree stage through the whole flow (trunk
 buffers placed every 100 um, guides redrawn in the route stage), and sign-off
 of the ECO database.
+
+From the tree stage
+-------------------
+
+The flow itself was then run from the placed database of the signed-off
+build (``build/e1``): the tree stage placed two trunk buffers (20 taps, 165
+gate clones, 15 branch buffers, 324 leaf nets), and its estimate, which
+takes every clock wire on M5, put the clk_core mean at 314.5 ps against
+332.6 ps for the four-buffer trunk on the same placement (the clean run of
+commit ca85487). The route stage redrew the guides of its 17 trunk and
+H-tree nets onto M6 and M7 after global routing ("trunk guides: 17 nets on
+M6 and M7"). Its detailed route was stopped for lack of memory beside the
+other runs, so the change has not yet been judged from the tree stage on
+extracted wires.
