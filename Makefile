@@ -98,6 +98,10 @@ ECO_HOLD_MARGIN := 12
 # skew limit at the reset synchronizers and on the transmit crossing (up to
 # 168.5 ps at SS) and took clk_d2 to 436.1 ps (runs/port_bands.rst)
 ECO_BAND := 0
+# the leaves step is off: its delay cells, chosen in a session where their
+# nets had no wires, made clk_d4 later and wider once routed (maximum 343.9
+# to 378.8 ps, skew within the domain -82.9 to -107.4 ps; runs/eco_loop.rst)
+ECO_LEAVES := 0
 ECO_LAST := 5_eco_$(ECO_ROUNDS)
 eco: $(BUILD)/$(ECO_LAST).odb
 $(ECO_DIR):
@@ -131,7 +135,7 @@ $(ECO_DIR)/r$(1)_setup.tcl: $(ECO_DIR)/r$(1)_band.tcl
 $(ECO_DIR)/r$(1)_skew.tcl: $(ECO_DIR)/r$(1)_setup.tcl
 	$$(call eco_session,$(1),$(2),skew,ss,$$(wordlist 1,5,$$(R$(1))),$$@)
 $(ECO_DIR)/r$(1)_leaves.tcl: $(ECO_DIR)/r$(1)_skew.tcl
-	$$(call eco_session,$(1),$(2),leaves,ss,$$(wordlist 1,6,$$(R$(1))),$$@)
+	$$(if $$(filter 1,$(ECO_LEAVES)),$$(call eco_session,$(1),$(2),leaves,ss,$$(wordlist 1,6,$$(R$(1))),$$@),echo "# leaves step off (ECO_LEAVES=0)" > $$@)
 # FF and TT sessions of each mode give the steps that each endpoint wants;
 # the SS sessions take them, shift first, with setup watched
 $(ECO_DIR)/r$(1)_hold_func_ff.tsv $(ECO_DIR)/r$(1)_hold_func_tt.tsv: $(ECO_DIR)/r$(1)_hold_func_%.tsv: $(ECO_DIR)/r$(1)_leaves.tcl
