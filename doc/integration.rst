@@ -112,9 +112,11 @@ within its target.
 Insertion at the port registers
 -------------------------------
 
-This table is not yet filled. Its figures will come from a per-interface
-section of the clock report that is still to be written, and no figure is
-given here until that report has run.
+The figures are from the clock report on the signed-off database of
+commit ff2eaa7 (runs/clock_report_signed_off.txt, section e), in ps. Only
+the control port lies in its band; the others miss it (runs/port_bands.rst),
+so a neighbour built to the targets clocks its side of them later than this
+block does.
 
 .. list-table::
    :header-rows: 1
@@ -129,38 +131,38 @@ given here until that report has run.
      - ``sync_pulse``
      - clk_core
      - 310 to 350
-     - not yet reported
-     - not yet reported
+     - 335.5 / 350.2 / 361.0
+     - 227.5 / 236.9 / 243.6
    * - Transmit reference
      - ``tx_data``, ``tx_valid``
      - clk_d2
      - 380 to 420
-     - not yet reported
-     - not yet reported
+     - 305.6 / 330.3 / 339.9
+     - 208.1 / 222.2 / 227.1
    * - Receive
      - ``rx_data``, ``rx_valid``
      - clk_d4
      - 380 to 420
-     - not yet reported
-     - not yet reported
+     - 344.5 / 349.2 / 351.8
+     - 228.5 / 232.8 / 234.6
    * - Residual
      - ``res_data``, ``res_valid``
      - clk_d4
      - 380 to 420
-     - not yet reported
-     - not yet reported
+     - 343.9 / 347.4 / 352.3
+     - 228.0 / 231.0 / 234.9
    * - Scheduler
      - ``sched_data``, ``sched_valid``, ``sched_ready``
      - clk_d4
      - 380 to 420
-     - not yet reported
-     - not yet reported
+     - 324.2 / 345.8 / 353.2
+     - 219.9 / 236.0 / 239.6
    * - Control
      - ``ahb_*``
      - clk_fab
      - 310 to 350
-     - not yet reported
-     - not yet reported
+     - 334.8 / 336.7 / 338.0
+     - 185.3 / 187.2 / 188.5
 
 Pins
 ----
