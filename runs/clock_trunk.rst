@@ -14,8 +14,9 @@ keeps the minimum width with double spacing on M5 to M7. The tree stage now
 places trunk buffers every 100 um (two stages for the 188 um trunk).
 
 The change was tried as an ECO on the signed-off database of commit ff2eaa7
-(``build/exp/m7test.tcl``, not part of the flow): the 0.16 um rule set on
-M6 and M7, every other trunk buffer removed (``htree_trunk_1`` and
+(runs/clock_trunk_eco.tcl, which is not a flow stage; ``TRUNK_FROM`` names
+that build's ``5_9_eco.odb``): the rule set on M6 and M7, every other trunk
+buffer removed (``htree_trunk_1`` and
 ``htree_trunk_3``), the wires of the 17 remaining trunk and H-tree nets
 removed, a global route of those nets, the guides redrawn, and a detailed
 route at 8 threads. Extraction and ``scripts/clock_report.sh`` followed.
@@ -30,8 +31,9 @@ Width 0.16 um, the next width in the layers' width table, did not route:
    Rect Only            0      0      0      0      0      0    176      0     74
    Short                5      1      3      2      3      5    116      1     43
 
-It was stopped after the first pass. With the minimum width and double
-spacing the route had 446 violations after the first pass and none after the
+It was stopped after the first pass (the script then set the width as well;
+it now sets only the spacing). With the minimum width and double spacing
+the route had 446 violations after the first pass and none after the
 third (884,984 um of wire, 0 violations). The trunk and H-tree then lay on
 M6 and M7: ``htree_branch_6`` 71.8 of 74.3 um on M7, ``htree_branch_2`` 56.6
 of 59.5 um on M6.
