@@ -90,3 +90,56 @@ H-tree nets onto M6 and M7 after global routing ("trunk guides: 17 nets on
 M6 and M7"). Its detailed route was stopped for lack of memory beside the
 other runs, so the change has not yet been judged from the tree stage on
 extracted wires.
+
+Sign-off of the trunk ECO database
+----------------------------------
+
+The ECO database was finished (fill, extraction, GDS) with the flow's
+finishing stage (``build/exp3``, ``ECO_ROUNDS=0``) and signed off with the
+configuration, constraints and RTL of commit 63a62fe, whose RTL is that of
+commit ff2eaa7 (the RTL fix of the phase load came later):
+``signoff run signoff/sic.toml -D build=build/exp3 -j 10``.
+
+.. code-block:: text
+
+   SIGNOFF PASS sic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table:: Sign-off figures (ps unless stated)
+   :header-rows: 1
+
+   * - Figure
+     - Signed-off database
+     - Trunk ECO database
+   * - Setup, func SS / TT / FF
+     - +6.5 / +243.6 / +293.3
+     - +7.3 / +245.5 / +294.6
+   * - Hold, func SS / TT / FF
+     - +30.7 / +18.2 / +8.2
+     - +29.2 / +17.6 / +3.1
+   * - Setup, shift SS
+     - +1295.8
+     - +1295.9
+   * - Hold, shift FF
+     - +8.2
+     - +3.1
+   * - Power at TT (clock)
+     - 34.08 mW (4.48)
+     - 34.06 mW (4.46)
+   * - IR drop, worst rail
+     - 1.82%
+     - 1.82%
+   * - Clock pin slew at TT
+     - 57.9
+     - 57.9
+   * - Wire
+     - 884,857 um
+     - 884,984 um
+
+The scan shift simulation passed through all eight chains and the
+floorplan check passed (59.8%, SLVT 21.5%). The clock report on the
+finished database (runs/clock_report_trunk_eco.txt) gives the figures of
+the table above (clk_core 346.3 ps) and fails skew within clk_d4 (-82.9 /
+84.5 ps) and the port bands, as the signed-off database did. Hold at FF
+fell to +3.1 ps: the removed trunk stages took more of the shared path off
+the fast corner than the slow one, and no hold round ran after the
+change.
