@@ -140,6 +140,6 @@ floorplan check passed (59.8%, SLVT 21.5%). The clock report on the
 finished database (runs/clock_report_trunk_eco.txt) gives the figures of
 the table above (clk_core 346.3 ps) and fails skew within clk_d4 (-82.9 /
 84.5 ps) and the port bands, as the signed-off database did. Hold at FF
-fell to +3.1 ps: the removed trunk stages took more of the shared path off
-the fast corner than the slow one, and no hold round ran after the
-change.
+fell to +3.1 ps, and no hold round ran after the change. One cause is the
+smaller pessimism credit of the faster shared trunk (the clk_core credit at
+SS went from 21.5 to 18.1 ps); the path was not traced further.
