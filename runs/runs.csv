@@ -39,3 +39,8 @@ run,netlist,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 38,present RTL with scan chains,sign-off,6.4,,12.0,0,0,16358.8,clock_htree.rst
 39,present RTL with scan chains,ECO round H,,,,0,0,,eco.rst
 40,present RTL with scan chains,sign-off,6.5,,8.2,0,0,16358.7,clock_htree.rst
+41,present RTL with scan chains,detailed route,,,,0,0,,clock_trunk.rst
+42,present RTL with scan chains,ECO round 1,,,,0,0,,port_bands.rst eco_loop.rst
+43,present RTL with scan chains,ECO round 1,,,,0,0,,eco_loop.rst
+44,present RTL with scan chains,sign-off,7.3,,3.1,0,0,16358,clock_trunk.rst
+45,present RTL with scan chains,ECO round B,-1.8,-2.5,-122.2,0,137,,clean_run.rst
