@@ -80,11 +80,10 @@ $(BUILD)/5_route.odb: $(BUILD)/4_5_hold_shift_ff.odb flow/route.tcl flow/trunk_r
 # ECO on the routed database, in rounds of one step a session (flow/eco.tcl).
 # each round reads the extracted database before it: a TT session splits
 # clock nets over the slew limit; SS sessions size up drivers over the slew
-# and capacitance limits, bring the port registers and the stage behind them
-# into their insertion bands with delay cells, move cells of failing setup
-# paths to SLVT, size the gates of late clock branches and delay early
-# leaves; hold sessions of each mode and corner add delay cells; and the
-# changed cells' nets are routed again. a round that finds nothing to
+# and capacitance limits, resize the port registers' delay cells, move cells
+# of failing setup paths to SLVT and size the gates of late clock branches
+# (the band and leaves steps are off, below); hold sessions of each mode and
+# corner add delay cells; and the changed cells' nets are routed again. a round that finds nothing to
 # change copies its database and ends the loop; ECO_ROUNDS is its limit.
 ECO_ROUNDS := 4
 ECO_DIR := $(BUILD)/eco
