@@ -31,7 +31,7 @@ against 80, found once the report examined every register pair rather than
 in `signoff/pending`, with the clk_core row until a clean run of the flow
 meets it.
 
-The flow was changed after that database and the RTL gained one fix;
+The flow changed after the database of ff2eaa7 and the RTL gained one fix;
 neither has been run from a clean checkout to sign-off yet:
 
 - The flow routes the trunk and H-tree on M6 and M7 with two trunk stages,
