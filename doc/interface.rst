@@ -112,7 +112,7 @@ Ports
      - 8, 8
      - clk_core
      - south
-     - 470 ps in func
+     - 400 ps in func
 
 The transmit, receive, residual and scheduler ports are timed on the divided
 clocks as they stand at the block boundary. If c is the clk_core rising edge
