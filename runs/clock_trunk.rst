@@ -137,9 +137,11 @@ commit ff2eaa7 (the RTL fix of the phase load came later):
 
 The scan shift simulation passed through all eight chains and the
 floorplan check passed (59.8%, SLVT 21.5%). The clock report on the
-finished database (runs/clock_report_trunk_eco.txt) gives the figures of
+finished database gives the figures of
 the table above (clk_core 346.3 ps) and fails skew within clk_d4 (-82.9 /
 84.5 ps) and the port bands, as the signed-off database did. Hold at FF
 fell to +3.1 ps, and no hold round ran after the change. One cause is the
 smaller pessimism credit of the faster shared trunk (the clk_core credit at
-SS went from 21.5 to 18.1 ps); the path was not traced further.
+SS went from 21.5 to 18.1 ps); the path was not traced further. One round
+of the ECO loop then took hold at FF to +12.0 ps, and that database signed
+off too (runs/eco_loop.rst, runs/clock_report_trunk_eco.txt).

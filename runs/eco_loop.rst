@@ -53,3 +53,27 @@ worst hold-side pair at 112.1 ps. Both steps are off in the loop
 Not run: a round after these, which would show whether the loop converges
 on this database, and sign-off of either database. The skew within clk_d4
 on the signed-off database (-82.6 / 81.8 ps) stays open.
+
+Round 1 with the band and leaves steps off
+------------------------------------------
+
+The loop as it now stands (``ECO_BAND := 0``, ``ECO_LEAVES := 0``) ran one
+round on the trunk database (``build/exp4``, sessions at 4 threads, route at
+14), with the clock, electrical, port, setup and skew outputs of
+``build/exp2``, whose inputs were the same. It found little: 11 edits (10
+cells moved to SLVT, one load buffer) and 11 hold delay cells at endpoints
+under 12 ps at FF. Its route of 43 touched nets ended with 0 violations and
+no DRT-1231 stop (884,991 um). The round moved hold at FF from +3.1 to
++12.0 ps and setup at func SS from +7.3 to +9.7 ps, and left the clock
+figures as they were (clk_core 346.3 ps, skew within clk_d4 -82.7 / 84.5
+ps). A second round, which would end the loop if it found nothing, has not
+run.
+
+That database (finished as ``build/exp4``) was signed off with the
+configuration and RTL of commit 63a62fe, as the trunk ECO database was:
+SIGNOFF PASS, 29 passed (not applicable: frozen, antenna, rebuilt, levels,
+faults); setup +9.7 / +245.5 / +294.7 ps and hold +30.7 / +18.2 / +12.0 ps
+at func SS / TT / FF, shift SS setup +1295.9 ps and shift FF hold +12.0 ps;
+34.06 mW (clock 4.46 mW), IR 1.82%, clock pin slew 57.9 ps. The scan shift
+simulation (SCAN PASS, eight chains) and the floorplan check passed. Its
+clock report is runs/clock_report_trunk_eco.txt.

@@ -21,11 +21,12 @@ acceptance results are beside it in `doc/`.
 **Not signed off at the specification's clock targets.** The best routed
 database is the trunk ECO database: the database of commit ff2eaa7 with the
 clk_core trunk and H-tree rerouted on M6 and M7 and two trunk stages
-removed (runs/clock_trunk.rst). It gives SIGNOFF PASS with 29 checks
-(configuration and RTL of commit 63a62fe, whose RTL is that of ff2eaa7),
-and meets clk_core insertion (346.3 ps against 350). The project's own clock
+removed (runs/clock_trunk.rst), after one round of the ECO loop
+(runs/eco_loop.rst). It gives SIGNOFF PASS with 29 checks (configuration
+and RTL of commit 63a62fe, whose RTL is that of ff2eaa7), and meets clk_core
+insertion (346.3 ps against 350). The project's own clock
 report on it fails two targets that sign-off does not measure
-(runs/clock_report_trunk_eco.txt): skew within clk_d4 (-82.9 / 84.5 ps
+(runs/clock_report_trunk_eco.txt): skew within clk_d4 (-82.7 / 84.5 ps
 against 80, found once the report examined every register pair rather than
 2,000 endpoints) and the insertion bands of the port registers. Both stand
 in `signoff/pending`, with the clk_core row until a clean run of the flow
@@ -58,18 +59,18 @@ Figures from the trunk ECO database (runs/clock_trunk.rst) or the database of co
 | Receive latency, fixed | at most 6 clk_d4 cycles | 2 in every run | bench, all runs |
 | Transmit latency | at most 10 clk_d4 cycles | 9 worst (8 in `workload`) | bench, all runs |
 | Update time at 12 taps | at most 200 clk_d4 cycles | 144 (64 at 8 taps, scaled by 144/64) | bench `workload` |
-| Setup, every mode and corner | no negative slack | +7.3 ps func SS (+6.5 on the database of ff2eaa7) | sign-off of the trunk ECO database |
-| Hold, every mode and corner | no negative slack | +3.1 ps FF (+8.2 on the database of ff2eaa7) | sign-off of the trunk ECO database |
+| Setup, every mode and corner | no negative slack | +9.7 ps func SS (+6.5 on the database of ff2eaa7) | sign-off of the trunk ECO database |
+| Hold, every mode and corner | no negative slack | +12.0 ps FF (+8.2 on the database of ff2eaa7) | sign-off of the trunk ECO database |
 | Crossing skew per clock pair, after credit | 80 ps | SS: 44.8, -44.1, 67.1, -64.2 ps; FF within 43 ps | runs/clock_report_trunk_eco.txt; doc/crossing_skew.rst (commit ff2eaa7's database) |
-| Skew within a domain, after credit, every pair | 80 ps | SS: clk_core -68.4 / 75.9, clk_d2 40.4, clk_d4 -82.9 / 84.5 (missed), clk_fab 7.5 ps | runs/clock_report_trunk_eco.txt |
+| Skew within a domain, after credit, every pair | 80 ps | SS: clk_core -68.4 / 75.9, clk_d2 40.4, clk_d4 -82.7 / 84.5 (missed), clk_fab 7.5 ps | runs/clock_report_trunk_eco.txt |
 | Insertion at SS, maximum | 350 ps (clk_core, clk_fab), 420 ps (divided), targets | clk_core 346.3 (373.0 on the database of ff2eaa7), clk_d2 314.3, clk_d4 343.9, clk_fab 338.0 | runs/clock_report_trunk_eco.txt |
 | Port registers in [target - 40 ps, target] at SS | every interface | ahb_ met; tx_, rx_, res_, sched_ below, one sync_pulse register below (missed) | runs/clock_report_trunk_eco.txt, runs/port_bands.rst |
 | Static IR drop | 2% per rail | 1.82% (VSS) | sign-off of the trunk ECO database |
 | Power, workload at TT | none given | 34.06 mW (19.93 mW macros, 4.46 mW clock) | sign-off of the trunk ECO database |
-| SLVT share | at most 35% of cells | 21.5% (25,307 of 117,700) | `make check-floorplan` on the trunk ECO database |
+| SLVT share | at most 35% of cells | 21.5% | `make check-floorplan` on the trunk ECO database |
 | Outline | 1.6:1, 54% at the floorplan | core 233.66 x 146.07 um, die 237.98 x 150.39 um (35,790 um2, the goal), 59.8% placed | sign-off, commit ff2eaa7 |
 | Instances | about 50,000 (estimate); 110,000 planned, at most 1.5 times that | 110,487 synthesized cells and 6 macros | sign-off, commit ff2eaa7 |
-| DRC, LVS, routing | clean | 0 violations, 884,984 um of wire | sign-off of the trunk ECO database |
+| DRC, LVS, routing | clean | 0 violations, 884,991 um of wire | sign-off of the trunk ECO database |
 
 The instance count is about twice the first estimate: the RLS engine's four
 exact 32 x 18 complex multiply-accumulate units are about half of it and do
@@ -114,7 +115,7 @@ Each stands in `signoff/pending` with its figure and cause:
 - Port-register insertion bands: two attempts missed (runs/port_bands.rst).
   A fix needs a reset flop of their own for the port registers and a clk_d2
   retiming stage before the transmit crossing, both RTL changes.
-- Skew within clk_d4 at SS, -82.9 / 84.5 ps on the trunk ECO database
+- Skew within clk_d4 at SS, -82.7 / 84.5 ps on the trunk ECO database
   (-82.6 / 81.8 on that of ff2eaa7). A leaf evening on extracted wires made
   it worse (-107.4 ps, runs/eco_loop.rst) and is off.
 - clk_core insertion, met by the trunk ECO database (346.3 ps) but not yet
@@ -127,13 +128,14 @@ Known weaknesses of the flow:
   instance, and the cells beside the failing pins were not new. The route
   then retries with those pins' nets routed again, and falls back to
   routing every net.
-- Hold at FF is thin: +8.2 ps on the database of ff2eaa7, under the ECO's
-  12 ps margin, because round H's sessions analysed its clock edits before
-  their nets were routed again; +3.1 ps on the trunk ECO database, after
-  which no hold round ran. The loop now ends only on a round whose fresh
-  extraction needs no change, or at its limit.
-- The ECO loop has run one round only (runs/eco_loop.rst); its band and
-  leaves steps are off, since both made the clock figures worse once routed.
+- Hold at FF came out at +8.2 ps on the database of ff2eaa7, under the
+  ECO's 12 ps margin, because round H's sessions analysed its clock edits
+  before their nets were routed again. The loop now ends only on a round
+  whose fresh extraction needs no change, or at its limit; one round on the
+  trunk ECO database brought hold at FF to +12.0 ps.
+- The ECO loop has run one round at a time only (runs/eco_loop.rst), never
+  to its end; its band and leaves steps are off, since both made the clock
+  figures worse once routed.
 - `tests/gen_cases.py` passes the written `RLS_P_INIT` word to the model
   unsigned; the case `rls_overflow` passes signed values around it.
 - The hand-off SDCs source the sign-off command's `sdc.tcl` for their port
