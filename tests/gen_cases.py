@@ -296,8 +296,11 @@ class Case:
             if data & 0x100:
                 self.change(when, None, "restart_p")
         elif address == RLS_P_INIT:
+            # the register reads back the written word; the model takes it
+            # as the signed Q8.24 value that the engine uses
             view.p_init = data
-            self.change(when, lambda cfg, v=data: setattr(cfg, "p_init", v))
+            signed = data - (1 << 32) if data & 0x80000000 else data
+            self.change(when, lambda cfg, v=signed: setattr(cfg, "p_init", v))
         elif address == BLEND_CONTROL and data & 1:
             self.change(when, None, "clear_correction")
         elif address in COUNTERS:

@@ -136,8 +136,6 @@ Known weaknesses of the flow:
 - The ECO loop has run one round at a time only (runs/eco_loop.rst), never
   to its end; its band and leaves steps are off, since both made the clock
   figures worse once routed.
-- `tests/gen_cases.py` passes the written `RLS_P_INIT` word to the model
-  unsigned; the case `rls_overflow` passes signed values around it.
 - The hand-off SDCs source the sign-off command's `sdc.tcl` for their port
   budgets, so they can be read only where that file is installed.
 
