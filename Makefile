@@ -177,6 +177,8 @@ $(addprefix redo-,$(STAGES)): redo-%:
 views: $(BUILD)/6_final.odb
 	VIEW_CORNER=ss $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/8_views_ss.log
 	VIEW_CORNER=ff $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/8_views_ff.log
+	VIEW_CORNER=ss VIEW_MODE=func $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(LOGS)/8_views_func_sdc.log
+	SDC=$(SHIFT_SDC) VIEW_CORNER=ss VIEW_MODE=shift $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(LOGS)/8_views_shift_sdc.log
 	python3 scripts/views_manifest.py $(BUILD)/views --database $(BUILD)/6_final.odb
 
 # the views read back in fresh sessions: LEF and Liberty linked with the

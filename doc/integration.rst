@@ -241,11 +241,10 @@ Hand-off views
 --------------
 
 ``make views`` writes the hand-off views under ``build/sic/views`` from the
-final database, in one OpenROAD run at SS and one at FF. The final
-database, its netlist, its parasitics and the GDS are made by ``make
-finish``. The list of views is being extended. The views marked below as
-being added are not written yet, and the netlist file names may change when
-the netlist without physical-only cells is added.
+final database: the timing models and the netlists in one OpenROAD run at
+SS and one at FF, and the constraints in one run per mode. The final
+database, its parasitics and the GDS are made by ``make finish``.
+``make views-readback`` reads them back in fresh sessions.
 
 .. list-table::
    :header-rows: 1
@@ -260,31 +259,38 @@ the netlist without physical-only cells is added.
    * - Abstract LEF
      - ``sic.lef``
      - ``make views``, SS run
-   * - Liberty at SS
-     - ``sic_ss.lib``
+   * - Liberty at SS, with the clock insertion beside it
+     - ``sic_ss.lib``, ``sic_ss_insertion.txt``
      - ``make views``, SS run
-   * - Liberty at FF
-     - ``sic_ff.lib``
+   * - Liberty at FF, with the clock insertion beside it
+     - ``sic_ff.lib``, ``sic_ff_insertion.txt``
      - ``make views``, FF run
    * - Netlist with physical-only cells (fill, decap, tap)
-     - ``sic.v`` at present
+     - ``sic_physical.v``
      - ``make views``, SS run
    * - Netlist without physical-only cells
-     - being added
+     - ``sic.v``
      - ``make views``, SS run
-   * - Parasitics, SPEF
+   * - Parasitics, SPEF, for the max and the min RC corner
      - ``sic.spef``
      - ``make finish`` extracts ``build/sic/6_final.spef``, and ``make
        views`` copies it
    * - SDC, functional and shift mode
      - ``sic_func.sdc``, ``sic_shift.sdc``
-     - ``make views`` copies ``constraints/``
-   * - Manifest
-     - being added
+     - ``make views``, one run per mode (``flow/views_sdc.tcl``)
+   * - Manifest: each file with its size and SHA-256
+     - ``MANIFEST``
      - ``make views``
 
 The Liberty models are written with ideal input drivers, because the model
 would otherwise count the driving cell of the clock port into every arc.
-Each SDC sources the sign-off command's ``sdc.tcl`` to place its port
-budgets at the mean clock arrival of the registers, so it can be read only
-where that file is installed.
+The hand-off SDCs are the constraints of ``constraints/`` as OpenSTA holds
+them on the final database, written with ``write_sdc``: every port budget
+names its reference pin, the register nearest its clock's mean arrival at
+SS, so the files read without the sign-off command's ``sdc.tcl``. At FF the
+budget then counts from that register's FF arrival, where sign-off picks the
+register nearest the FF mean; the difference between the two has not been
+measured. Read back with the hand-off netlist and SPEF, the SDCs of the
+trunk ECO database gave the slacks that sign-off gives for it: func setup
++9.7 ps and hold +30.7 ps at SS, shift hold +12.0 ps at FF
+(runs/views_readback.rst).

@@ -67,10 +67,6 @@ if {$corner eq "ss"} {
     write_verilog $views/sic_physical.v
     write_verilog -remove_cells [concat $fill_cells $tap_cell] $views/sic.v
 
-    foreach mode {func shift} {
-        file copy -force $::env(FLOW_DIR)/../constraints/sic_$mode.sdc $views/sic_$mode.sdc
-    }
-
     # the platform has one extraction rule set, so the one SPEF stands for
     # both RC corners. links are followed, so that no view points back into
     # a build folder.

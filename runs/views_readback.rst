@@ -173,3 +173,20 @@ checksum only, and the abstract LEF is not compared with it. Liberty is
 written for func mode only. Both SDCs source ``/opt/signoff/sdc.tcl`` for
 the mean clock arrival that the port budgets use, so they cannot be read
 where that file is missing.
+
+Constraints read back
+---------------------
+
+Since this record, ``make views`` writes the SDCs with ``write_sdc`` on the
+final database (``flow/views_sdc.tcl``), every port budget with its
+reference pin, and the read-back reads them: ``sic_func.sdc`` in the SS
+session of ``sic.v`` and ``sic_shift.sdc`` in the FF session of
+``sic_physical.v``, after the SPEF, and fails on any warning. On the trunk
+ECO database (``make views BUILD=build/vt`` with links to its
+``6_final.odb``, ``6_final.spef`` and ``6_final.gds``, then
+``scripts/views_readback.sh``) both sessions passed in 193 s and 173 s.
+func mode defined the four clocks with 482 port delays from reference pins,
+and timed setup +9.7 ps and hold +30.7 ps at SS; shift mode defined
+clk_core with 486, and timed hold +12.0 ps at FF. These are the figures of
+sign-off on that database. With one reference pin renamed in a copy of
+``sic_func.sdc``, the read-back failed (STA-0130, pin not found).

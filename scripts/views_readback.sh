@@ -8,14 +8,17 @@ mkdir -p "$logs"
 export FLOW_DIR=$root/flow
 export VIEWS_DIR=$views
 
-# the logical netlist against the SS libraries, the physical one against FF
+# the logical netlist against the SS libraries with the func constraints,
+# the physical one against FF with the shift constraints
 declare -A pids
 declare -A started
 for netlist in sic.v sic_physical.v; do
     corner=ss
     if [ "$netlist" = sic_physical.v ]; then corner=ff; fi
     started[$netlist]=$(date +%s)
-    READBACK_NETLIST=$netlist READBACK_CORNER=$corner \
+    sdc=sic_func.sdc
+    if [ "$netlist" = sic_physical.v ]; then sdc=sic_shift.sdc; fi
+    READBACK_NETLIST=$netlist READBACK_CORNER=$corner READBACK_SDC=$sdc \
         openroad -no_splash -exit "$root/scripts/views_readback.tcl" >"$logs/readback_${netlist%.v}.log" 2>&1 &
     pids[$netlist]=$!
 done

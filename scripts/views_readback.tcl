@@ -1,13 +1,14 @@
 set started [clock seconds]
 source $::env(FLOW_DIR)/config.tcl
 
-foreach name {VIEWS_DIR READBACK_CORNER READBACK_NETLIST} {
+foreach name {VIEWS_DIR READBACK_CORNER READBACK_NETLIST READBACK_SDC} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }
 }
 set views $::env(VIEWS_DIR)
 set corner $::env(READBACK_CORNER)
 set netlist $views/$::env(READBACK_NETLIST)
-foreach file [list $netlist $views/sic.lef $views/sic_ss.lib $views/sic_ff.lib $views/sic.spef] {
+set sdc $views/$::env(READBACK_SDC)
+foreach file [list $netlist $views/sic.lef $views/sic_ss.lib $views/sic_ff.lib $views/sic.spef $sdc] {
     if {![file readable $file] || [file size $file] == 0} { error "cannot read $file" }
 }
 set ::failures {}
@@ -150,6 +151,20 @@ if {[llength $unloaded]} {
     puts "parasitics: first of them: [lrange $unloaded 0 9]"
 }
 if {[llength $loaded]} { fail "[llength $loaded] nets with loads lack parasitics: [lrange $loaded 0 9]" }
+
+# constraints: the mode's SDC reads on its own (any warning fails the
+# read-back in views_readback.sh) and defines the mode's clocks, all four in
+# func mode and clk_core alone in shift mode
+read_sdc $sdc
+set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+puts "constraints: [file tail $sdc] defines clocks $clocks"
+set expected [expr {[string match *shift* [file tail $sdc]] ? {clk_core} : {clk_core clk_d2 clk_d4 clk_fab}}]
+if {$clocks ne $expected} { fail "[file tail $sdc] defines clocks $clocks, not $expected" }
+set references [llength [regexp -all -inline -- {-reference_pin} [read [set channel [open $sdc]]]]]
+close $channel
+puts "constraints: $references port delays count from a reference pin"
+puts [format "constraints: worst setup slack %.1f ps, worst hold slack %.1f ps at %s (read, not judged)" \
+          [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] $corner]
 
 puts "wall time [expr {[clock seconds] - $started}] s"
 if {[llength $::failures]} {

@@ -136,8 +136,6 @@ Known weaknesses of the flow:
 - The ECO loop has run one round at a time only (runs/eco_loop.rst), never
   to its end; its band and leaves steps are off, since both made the clock
   figures worse once routed.
-- The hand-off SDCs source the sign-off command's `sdc.tcl` for their port
-  budgets, so they can be read only where that file is installed.
 
 The block is one flat level, so flat timing across levels and the sharing
 of the IR-drop limit between levels do not arise inside it.
