@@ -45,3 +45,4 @@ run,netlist,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 44,present RTL with scan chains,sign-off,7.3,,3.1,0,0,16358,clock_trunk.rst
 45,present RTL with scan chains,ECO round B,-1.8,-2.5,-122.2,0,137,,clean_run.rst
 46,present RTL with scan chains,sign-off,9.7,,12.0,0,0,16358.9,eco_loop.rst
+47,present RTL with scan chains,ECO round 1,,,,,0,,skew_split.rst
