@@ -174,11 +174,16 @@ $(addprefix redo-,$(STAGES)): redo-%:
 	$(MAKE) $*
 
 # hand-off views
-views: $(BUILD)/6_final.odb
-	VIEW_CORNER=ss $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/8_views_ss.log
-	VIEW_CORNER=ff $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/8_views_ff.log
-	VIEW_CORNER=ss VIEW_MODE=func $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(LOGS)/8_views_func_sdc.log
-	SDC=$(SHIFT_SDC) VIEW_CORNER=ss VIEW_MODE=shift $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(LOGS)/8_views_shift_sdc.log
+# the four sessions run side by side, each with its own log
+views: $(BUILD)/6_final.odb | $(LOGS)
+	status=0; pids=""; \
+	VIEW_CORNER=ss $(OPENROAD) flow/views.tcl > $(LOGS)/8_views_ss.log 2>&1 & pids="$$pids $$!"; \
+	VIEW_CORNER=ff $(OPENROAD) flow/views.tcl > $(LOGS)/8_views_ff.log 2>&1 & pids="$$pids $$!"; \
+	VIEW_CORNER=ss VIEW_MODE=func $(OPENROAD) flow/views_sdc.tcl > $(LOGS)/8_views_func_sdc.log 2>&1 & pids="$$pids $$!"; \
+	SDC=$(SHIFT_SDC) VIEW_CORNER=ss VIEW_MODE=shift $(OPENROAD) flow/views_sdc.tcl > $(LOGS)/8_views_shift_sdc.log 2>&1 & pids="$$pids $$!"; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for log in ss ff func_sdc shift_sdc; do echo "== 8_views_$$log.log"; grep -v '^\[INFO\|STA-1140' $(LOGS)/8_views_$$log.log; done; \
+	[ $$status -eq 0 ] || exit 1
 	python3 scripts/views_manifest.py $(BUILD)/views --database $(BUILD)/6_final.odb
 
 # the views read back in fresh sessions: LEF and Liberty linked with the
@@ -254,17 +259,27 @@ ci:
 	$(call timed,macros and grid,$(MAKE) layout-checks)
 	$(call timed,floorplan check,$(MAKE) check-floorplan)
 
-# every check runs, and the target fails if any of them failed; sign-off
-# compares its figures with the committed record in runs/signoff.csv
+# every check runs, side by side, and the target fails if any of them
+# failed or left no exit status; sign-off compares its figures with the
+# committed record in runs/signoff.csv. each check's output is printed after
+# all have ended.
+SIGNOFF_RUN = signoff run $(CONFIG) -j 8
+SIGNOFF_CHECKS := check-floorplan phase-sim xprop-sim scan-sim clock-report views-readback
 signoff: finish views
 	status=0; \
-	signoff run $(CONFIG) -j 8 || status=1; \
-	$(MAKE) check-floorplan PLACED=$(BUILD)/6_final.odb || status=1; \
-	$(MAKE) phase-sim || status=1; \
-	$(MAKE) xprop-sim || status=1; \
-	$(MAKE) scan-sim || status=1; \
-	$(MAKE) clock-report || status=1; \
-	$(MAKE) views-readback || status=1; \
+	rm -f $(LOGS)/9_*.rc; \
+	( $(SIGNOFF_RUN) > $(LOGS)/9_signoff_run.log 2>&1; echo $$? > $(LOGS)/9_signoff_run.rc ) & \
+	for check in $(SIGNOFF_CHECKS); do \
+	    ( $(MAKE) --no-print-directory $$check PLACED=$(BUILD)/6_final.odb > $(LOGS)/9_$$check.log 2>&1; \
+	      echo $$? > $(LOGS)/9_$$check.rc ) & \
+	done; \
+	wait; \
+	for check in signoff_run $(SIGNOFF_CHECKS); do \
+	    echo "== $$check"; cat $(LOGS)/9_$$check.log; \
+	    rc=$$(cat $(LOGS)/9_$$check.rc 2>/dev/null || echo none); \
+	    echo "== $$check: exit status $$rc"; \
+	    [ "$$rc" = 0 ] || status=1; \
+	done; \
 	exit $$status
 
 # rewrites runs/signoff.csv from the built database; run on purpose after a

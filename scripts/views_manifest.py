@@ -16,8 +16,8 @@ VIEWS = [
     ("sic.v", "netlist without physical-only cells (fill, decap, tap)"),
     ("sic_physical.v", "netlist with every placed cell"),
     ("sic.spef", "parasitics, for both the max and the min RC corner"),
-    ("sic_func.sdc", "constraints, functional mode"),
-    ("sic_shift.sdc", "constraints, scan shift mode"),
+    ("sic_func.sdc", "constraints, functional mode, resolved on the final database"),
+    ("sic_shift.sdc", "constraints, scan shift mode, resolved on the final database"),
 ]
 CLOCK_PORTS = ("clk_core", "clk_fab")
 
@@ -140,8 +140,8 @@ def main():
         "ports: the SDC's set_driving_cell is left out, so that the top counts its own drivers once.",
         "",
         "constraints",
-        "sic_func.sdc and sic_shift.sdc source /opt/signoff/sdc.tcl for the mean clock arrival",
-        "that the port budgets are set against.",
+        "sic_func.sdc and sic_shift.sdc are written by write_sdc on the final database: each",
+        "port budget names its reference pin, the register nearest its clock's mean arrival at SS.",
     ]
 
     target = os.path.join(options.views, "MANIFEST")

@@ -88,7 +88,7 @@ machine's `signoff` command, which the project needs; only its
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the model's tests, synthesis to global placement, the early constraint checks and the floorplan check |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `hold`, `route`, `eco`, `finish` | one flow stage each, saving a database under `build/sic/`; `eco` is the ECO loop (`ECO_ROUNDS`, default 4) |
-| `make signoff` | every stage to GDS, then `signoff run signoff/sic.toml` (compared with the record in `runs/signoff.csv`) and the project's own checks |
+| `make signoff` | every stage to GDS and the views, then `signoff run signoff/sic.toml` (compared with the record in `runs/signoff.csv`) and the project's own checks side by side, each with its log in `build/sic/logs/9_*.log` |
 | `make record` | rewrites the record from the built database; run only after a result changes on purpose |
 | `make bench`, `make phase-sim`, `make xprop-sim` | the testbench, the divided-clock phase simulation and the four-state reset simulation |
 | `make scan-sim`, `make clock-report` | scan shift through every chain and the clock report on the final database |
