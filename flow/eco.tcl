@@ -176,14 +176,18 @@ proc eco_launch_slack {inst} {
     return $worst
 }
 
+# the edits come before the SDC, so that its generated clocks take the
+# clones of divider gates that the clock step makes: a clone made after the
+# SDC was read passed clk_core to its clk_d4 registers, and the first round
+# of the clean run chased setup misses of up to 2,947 ps that were not there
 proc eco_open {} {
     global build eco_from
     load_stage $eco_from
     set spef $build/$eco_from.spef
     if {![file exists $spef]} { error "no parasitics $spef: run the extract step first" }
     read_spef $spef
-    set ::eco_test_mode [read_timing_sdc]
     foreach file [eco_env ECO_EDITS] { source $file }
+    set ::eco_test_mode [read_timing_sdc]
 }
 
 proc eco_read_table {files} {
@@ -1137,9 +1141,9 @@ switch $eco_step {
 
     route {
         load_stage $eco_from
+        foreach file [eco_env ECO_EDITS] { source $file }
         set ::clock_tree_built 1
         read_sdc $sdc_file
-        foreach file [eco_env ECO_EDITS] { source $file }
         set delays [eco_read_table [eco_env ECO_DELAYS]]
         dict for {pin index} $delays { eco_delay $pin [lindex $eco_ladder $index] }
         puts "ECO: [dict size $delays] pins with delay cells, [dict size $::eco_changed] instances added or moved"
