@@ -32,22 +32,30 @@ against 80, found once the report examined every register pair rather than
 in `signoff/pending`, with the clk_core row until a clean run of the flow
 meets it.
 
-The flow changed after the database of ff2eaa7 and the RTL gained one fix;
-neither has been run from a clean checkout to sign-off yet:
+The present flow (trunk and H-tree on M6 and M7 with two trunk stages,
+hold stages timed as sign-off times them, the ECO loop, the `sic_clkgen`
+fix for a `sync_pulse` pulse on the last edge of reset) has not yet been
+signed off from a clean checkout, so there is no Release 1.0. Its clean run
+(runs/clean_run_final.rst) went from synthesis through the detailed route
+(0 violations, 940,860 um) in 3 h 3 min. Its first ECO round exposed a
+fault in the ECO sessions: they replayed the round's edits after reading
+the SDC, so a clone of a divider gate carried clk_core to clk_d4
+registers, and the setup step chased misses of up to 2,947 ps that were
+not there. The sessions now replay the edits first (19 endpoints under the
+10 ps margin on the same database, worst -19.5 ps), and the loop was
+started again from the routed database; finishing, sign-off and the clock
+report of the final flow are still to come.
 
-- The flow routes the trunk and H-tree on M6 and M7 with two trunk stages,
-  as the trunk ECO did; from the tree stage it has run through global
-  routing only.
-- The ECO is a loop that ends on a round with nothing to change (at most
-  four), in place of eight lettered rounds with their own settings; one
-  round of it has run (runs/eco_loop.rst).
-- A pulse of `sync_pulse` on the last edge of reset left the divided clocks
-  off their phase; `sic_clkgen` was fixed and the phase simulation now has
-  27 cases, back-to-back pulses among them (doc/phase_simulation.rst).
+Other changes since the trunk ECO database:
+
 - The port-register bands were tried twice and missed (runs/port_bands.rst).
-- A clean `make signoff` of commit ca85487 repeated the signed-off build
-  exactly as far as it ran (through ECO round A, runs/clean_run.rst); it
-  was stopped in round B, with about four more hours ahead.
+- Skew within clk_d4 was tried a second time, by splitting the late divider
+  gates of `u_blend`, and got worse (runs/skew_split.rst).
+- The hand-off SDCs are written resolved on the final database and read
+  without the sign-off command's files (runs/views_readback.rst).
+- A clean `make signoff` of commit ca85487, the flow before these changes,
+  repeated the signed-off build exactly as far as it ran
+  (runs/clean_run.rst).
 
 ## Targets and measured results
 
@@ -117,7 +125,9 @@ Each stands in `signoff/pending` with its figure and cause:
   retiming stage before the transmit crossing, both RTL changes.
 - Skew within clk_d4 at SS, -82.7 / 84.5 ps on the trunk ECO database
   (-82.6 / 81.8 on that of ff2eaa7). A leaf evening on extracted wires made
-  it worse (-107.4 ps, runs/eco_loop.rst) and is off.
+  it worse (-107.4 ps, runs/eco_loop.rst) and is off; splitting the late
+  divider gates made it -87.5 / 92.3 ps and was not kept
+  (runs/skew_split.rst).
 - clk_core insertion, met by the trunk ECO database (346.3 ps) but not yet
   by a clean run of the flow.
 
