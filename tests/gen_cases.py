@@ -299,7 +299,8 @@ class Case:
             # the register reads back the written word; the model takes it
             # as the signed Q8.24 value that the engine uses
             view.p_init = data
-            signed = data - (1 << 32) if data & 0x80000000 else data
+            word = data & 0xFFFFFFFF
+            signed = word - (1 << 32) if word & 0x80000000 else word
             self.change(when, lambda cfg, v=signed: setattr(cfg, "p_init", v))
         elif address == BLEND_CONTROL and data & 1:
             self.change(when, None, "clear_correction")
