@@ -83,8 +83,21 @@ corrected.
 The run was stopped at 17:05 in round 1's route, its round-1 files were
 removed, and ``make -j4 FLOW_THREADS=4 signoff`` went on at 17:10 from the
 routed database at commit 8c7c7e2 (the ECO script alone differs from
-d781910). That run had not ended when this record was written; no
-finishing, views, sign-off or clock report of the final flow exists yet.
+d781910). Round 1 again: 7 clock, 30 electrical and 1 port edits, 29 SLVT
+swaps (19 endpoints under 10 ps in the first pass, none in the second),
+and hold delay cells on 295 pins (369 cells added or moved, 443 nets
+touched), sessions from 17:10 to 17:25. Its route stopped on a pin without
+an access point (DRT-1231 on ``u_classify.threshold_1[8]/SE``, a register
+whose cell was not new), and the retry with that net's wire removed as
+well ended after its 64 iterations with 641 violations (404 shorts, 172
+end-of-line keep-outs and others, on M2 to M6 all over the die, down from
+2,653 after the first iteration), and saved ``5_eco_1`` at 17:52 with them.
+The retry was made to get past such a stop and had always routed clean
+before; the loop has no step that removes violations a route leaves, so
+this database cannot sign off. The cause of the stop, and why the retry
+leaves violations over the whole die rather than near the touched nets,
+are not known. No finishing, views, sign-off or clock report of the final
+flow exists yet.
 
 A global-route trial on this run's hold-stage database with a 10 ps setup
 margin for the repair (``build/gr10``, route stage's script cut after

@@ -46,4 +46,4 @@ run,netlist,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 45,present RTL with scan chains,ECO round B,-1.8,-2.5,-122.2,0,137,,clean_run.rst
 46,present RTL with scan chains,sign-off,9.7,,12.0,0,0,16358.9,eco_loop.rst
 47,present RTL with scan chains,ECO round 1,,,,,0,,skew_split.rst
-48,present RTL with scan chains,ECO round 1 (stopped),-4.9,-7.5,-111.4,0,0,,clean_run_final.rst
+48,present RTL with scan chains,ECO round 1,-4.9,-7.5,-111.4,0,641,,clean_run_final.rst

@@ -42,9 +42,12 @@ fault in the ECO sessions: they replayed the round's edits after reading
 the SDC, so a clone of a divider gate carried clk_core to clk_d4
 registers, and the setup step chased misses of up to 2,947 ps that were
 not there. The sessions now replay the edits first (19 endpoints under the
-10 ps margin on the same database, worst -19.5 ps), and the loop was
-started again from the routed database; finishing, sign-off and the clock
-report of the final flow are still to come.
+10 ps margin on the same database, worst -19.5 ps). With that, the loop's
+first round added hold cells on 295 pins, and its route stopped on a
+register's scan pin without an access point (DRT-1231); the retry ended
+with 641 violations over the whole die. Finishing, sign-off and the clock
+report of the final flow are still to come, and the ECO route needs a fix
+first.
 
 Other changes since the trunk ECO database:
 
@@ -137,7 +140,9 @@ Known weaknesses of the flow:
   cause is not found: the router computes access points for every unique
   instance, and the cells beside the failing pins were not new. The route
   then retries with those pins' nets routed again, and falls back to
-  routing every net.
+  routing every net. In the clean run of the final flow the retry ended
+  with 641 violations spread over the die (runs/clean_run_final.rst),
+  which nothing in the loop removes.
 - Hold at FF came out at +8.2 ps on the database of ff2eaa7, under the
   ECO's 12 ps margin, because round H's sessions analysed its clock edits
   before their nets were routed again. The loop now ends only on a round
