@@ -145,8 +145,9 @@ $(ECO_DIR)/r$(1)_hold_shift_ss.tsv: $$(R$(1)_WISH)
 	$$(call eco_session,$(1),$(2),hold,ss,$$(R$(1)),$$@,SDC=$(SHIFT_SDC) ECO_SETUP_CAP=1 ECO_WISH="$$(R$(1)_WISH)")
 $(ECO_DIR)/r$(1)_hold_func_ss.tsv: $(ECO_DIR)/r$(1)_hold_shift_ss.tsv
 	$$(call eco_session,$(1),$(2),hold,ss,$$(R$(1)),$$@,ECO_SETUP_CAP=1 ECO_WISH=$$<)
-# a route retries a stop on a pin without an access point (DRT-1231) with
-# that pin's net routed again too, before it falls back to every net
+# a route that stops on a pin without an access point (DRT-1231) or ends
+# with violations is tried again with the nets it names routed anew too, up
+# to four times, before it falls back to every net
 $(BUILD)/$(3).odb: $(ECO_DIR)/r$(1)_hold_func_ss.tsv
 	edits=$$$$(cat $$(R$(1)) | grep -cv '^\s*\(#\|$$$$\)'); \
 	delays=$$$$(awk -F'\t' '!/^#/ && NF > 1 && $$$$2 > 0' $$< | wc -l); \

@@ -1223,48 +1223,85 @@ switch $eco_step {
         check_placement
         trunk_guides_high
         # with ECO_ACCESS_RETRY=N, a route that stops on pins without an
-        # access point (DRT-1231) is run again up to N times, each time with
-        # the wires of the nets on the pins it named removed as well, before
-        # the fallback below routes every net again. the default of 0 keeps
-        # the fallback alone, which the signed-off database was built with.
+        # access point (DRT-1231) or ends with violations is run again up to
+        # N times, each time with the wires of more nets removed: the nets
+        # on the pins that the stop named, or the nets that the violations
+        # name. a net that kept its wire is not ripped up by the incremental
+        # route, so a touched net that meets it (at a worker's edge, mostly)
+        # stays a violation: in the clean run's first round 620 of 641
+        # violations paired a touched net with an untouched one, and 60
+        # iterations did not move the count. with every try spent the
+        # fallback below routes every net again.
         proc eco_detailed_route {} {
             upvar #0 build build
+            file delete -force $build/reports/$::env(ECO_TO)_drc.rpt
             detailed_route -output_drc $build/reports/$::env(ECO_TO)_drc.rpt -droute_end_iter 64 -verbose 1
+        }
+        # the nets that the route's stop or its violations name, special
+        # nets left out; an empty list when there is neither
+        proc eco_route_culprits {block stopped drt_log} {
+            upvar #0 build build
+            set names {}
+            if {$stopped} {
+                set in [open $drt_log]
+                set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $in]]
+                close $in
+                foreach {line pin} $pins {
+                    set slash [string last / $pin]
+                    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+                    if {$inst eq "NULL"} { error "ECO: no instance for pin $pin named by DRT-1231" }
+                    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+                    if {$iterm eq "NULL"} { error "ECO: no pin $pin named by DRT-1231" }
+                    set net [$iterm getNet]
+                    if {$net ne "NULL"} { lappend names [$net getName] }
+                }
+            } else {
+                set report $build/reports/$::env(ECO_TO)_drc.rpt
+                if {![file exists $report]} { error "ECO: detailed routing wrote no report $report" }
+                set in [open $report]
+                set text [read $in]
+                close $in
+                set count [regexp -all -line {^violation type:} $text]
+                foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+                    set net [$block findNet $name]
+                    if {$net eq "NULL"} { error "ECO: no net $name named in $report" }
+                    if {![$net isSpecial]} { lappend names $name }
+                }
+                if {$count && ![llength $names]} { error "ECO: $count violations in $report name no signal net" }
+            }
+            return [lsort -unique $names]
         }
         set drt_log $build/logs/$::env(ECO_TO)_drt.log
         set stopped [catch {tee -file $drt_log eco_detailed_route} message]
-        for {set try 1} {$stopped && $try <= [eco_env ECO_ACCESS_RETRY 0]} {incr try} {
-            set in [open $drt_log]
-            set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $in]]
-            close $in
-            if {![llength $pins]} break
+        for {set try 1} {$try <= [eco_env ECO_ACCESS_RETRY 0]} {incr try} {
+            set culprits [eco_route_culprits $block $stopped $drt_log]
+            if {![llength $culprits]} break
             set count 0
-            foreach {line pin} $pins {
-                set slash [string last / $pin]
-                set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-                if {$inst eq "NULL"} { error "ECO: no instance for pin $pin named by DRT-1231" }
-                set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-                if {$iterm eq "NULL"} { error "ECO: no pin $pin named by DRT-1231" }
-                set net [$iterm getNet]
-                if {$net eq "NULL"} continue
-                dict set touched [$net getName] 1
-                set wire [$net getWire]
+            foreach name $culprits {
+                dict set touched $name 1
+                set wire [[$block findNet $name] getWire]
                 if {$wire ne "NULL"} {
                     odb::dbWire_destroy $wire
                     incr count
                 }
             }
-            puts "ECO: detailed routing stopped ($message) on [expr {[llength $pins] / 2}] pins; try $try with the wires of $count more nets removed"
+            set cause [expr {$stopped ? "stopped ($message)" : "ended with violations"}]
+            puts "ECO: detailed routing $cause naming [llength $culprits] nets; try $try with the wires of $count more nets removed"
             global_route -congestion_iterations 30 -congestion_report_file $build/reports/$::env(ECO_TO)_congestion.rpt -verbose
             trunk_guides_high
             set stopped [catch {tee -file $drt_log eco_detailed_route} message]
         }
-        if {$stopped} {
-            puts "ECO: detailed routing stopped ($message); the clock nets are routed again too"
+        if {$stopped || [llength [eco_route_culprits $block 0 $drt_log]]} {
+            set cause [expr {$stopped ? "stopped ($message)" : "ended with violations"}]
+            puts "ECO: detailed routing $cause; the clock nets are routed again too"
             puts "ECO: wires of [eco_unroute_all $block $touched 0] nets removed"
             global_route -congestion_iterations 30 -congestion_report_file $build/reports/$::env(ECO_TO)_congestion.rpt -verbose
             trunk_guides_high
-            detailed_route -output_drc $build/reports/$::env(ECO_TO)_drc.rpt -droute_end_iter 64 -verbose 1
+            eco_detailed_route
+            if {[llength [eco_route_culprits $block 0 $drt_log]]} {
+                save_stage $::env(ECO_TO)_violations
+                error "ECO: the route of every net ended with violations ($build/reports/$::env(ECO_TO)_drc.rpt)"
+            }
         }
         # saved ahead of the reports
         save_stage $::env(ECO_TO)
