@@ -93,6 +93,8 @@ ECO_INPUTS := flow/eco.tcl flow/setup.tcl flow/trunk_route.tcl flow/clock_moves.
 # works to 85% of it
 ECO_SLEW_FRACTION := 0.85
 ECO_HOLD_MARGIN := 12
+# tries of a round's route before every signal net is routed again
+ECO_ROUTE_TRIES := 4
 # the band step is off: padding port registers into their bands broke the
 # skew limit at the reset synchronizers and on the transmit crossing (up to
 # 168.5 ps at SS) and took clk_d2 to 436.1 ps (runs/port_bands.rst)
@@ -146,8 +148,9 @@ $(ECO_DIR)/r$(1)_hold_shift_ss.tsv: $$(R$(1)_WISH)
 $(ECO_DIR)/r$(1)_hold_func_ss.tsv: $(ECO_DIR)/r$(1)_hold_shift_ss.tsv
 	$$(call eco_session,$(1),$(2),hold,ss,$$(R$(1)),$$@,ECO_SETUP_CAP=1 ECO_WISH=$$<)
 # a route that stops on a pin without an access point (DRT-1231) or ends
-# with violations is tried again with the nets it names routed anew too, up
-# to four times, before it falls back to every net
+# with violations lists the nets it names and exits with status 3; the next
+# try, in a fresh session, routes them anew too. after ECO_ROUTE_TRIES tries,
+# or a try that names no new net (status 4), every signal net is routed again
 $(BUILD)/$(3).odb: $(ECO_DIR)/r$(1)_hold_func_ss.tsv
 	edits=$$$$(cat $$(R$(1)) | grep -cv '^\s*\(#\|$$$$\)'); \
 	delays=$$$$(awk -F'\t' '!/^#/ && NF > 1 && $$$$2 > 0' $$< | wc -l); \
@@ -155,9 +158,20 @@ $(BUILD)/$(3).odb: $(ECO_DIR)/r$(1)_hold_func_ss.tsv
 	if [ -e $(BUILD)/$(2).done ] || [ $$$$edits -eq 0 -a $$$$delays -eq 0 ]; then \
 	    cp $(BUILD)/$(2).odb $$@; cp $(BUILD)/$(2).spef $(BUILD)/$(3).spef; touch $(BUILD)/$(3).done; \
 	else \
-	    rm -f $(BUILD)/$(3).done; \
-	    FLOW_THREADS=$(ROUTE_THREADS) ECO_STEP=route ECO_ROUND=r$(1) ECO_ROUTE_SCOPE=touched ECO_ACCESS_RETRY=4 \
-	        ECO_FROM=$(2) ECO_TO=$(3) ECO_EDITS="$$(R$(1))" ECO_DELAYS=$$< $(ECO_RUN) 2>&1 | tee $(LOGS)/$(3).log; \
+	    rm -f $(BUILD)/$(3).done $(ECO_DIR)/r$(1)_route_nets.txt $(LOGS)/$(3).log; \
+	    for try in $$$$(seq 1 $(ECO_ROUTE_TRIES)); do \
+	        echo "ECO round $(1): route try $$$$try" | tee -a $(LOGS)/$(3).log; \
+	        FLOW_THREADS=$(ROUTE_THREADS) ECO_STEP=route ECO_ROUND=r$(1) ECO_ROUTE_SCOPE=touched ECO_ROUTE_NETS=$(ECO_DIR)/r$(1)_route_nets.txt \
+	            ECO_FROM=$(2) ECO_TO=$(3) ECO_EDITS="$$(R$(1))" ECO_DELAYS=$$< $(ECO_RUN) 2>&1 | tee -a $(LOGS)/$(3).log; \
+	        status=$$$${PIPESTATUS[0]}; [ $$$$status -eq 3 ] || break; \
+	    done; \
+	    if [ $$$$status -eq 3 -o $$$$status -eq 4 ]; then \
+	        echo "ECO round $(1): every signal net routed again" | tee -a $(LOGS)/$(3).log; \
+	        FLOW_THREADS=$(ROUTE_THREADS) ECO_STEP=route ECO_ROUND=r$(1) ECO_ROUTE_SCOPE=all \
+	            ECO_FROM=$(2) ECO_TO=$(3) ECO_EDITS="$$(R$(1))" ECO_DELAYS=$$< $(ECO_RUN) 2>&1 | tee -a $(LOGS)/$(3).log; \
+	        status=$$$${PIPESTATUS[0]}; \
+	    fi; \
+	    exit $$$$status; \
 	fi
 endef
 $(foreach round,$(shell seq 1 $(ECO_ROUNDS)),$(eval $(call eco_round,$(round),5_eco_$(shell expr $(round) - 1),5_eco_$(round))))

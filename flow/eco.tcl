@@ -1140,6 +1140,15 @@ switch $eco_step {
     }
 
     route {
+        # the nets that earlier tries of this route named, one a line
+        proc eco_route_listed {} {
+            set file [eco_env ECO_ROUTE_NETS]
+            if {$file eq "" || ![file exists $file]} { return {} }
+            set in [open $file]
+            set names [split [string trim [read $in]] "\n"]
+            close $in
+            return $names
+        }
         load_stage $eco_from
         foreach file [eco_env ECO_EDITS] { source $file }
         set ::clock_tree_built 1
@@ -1214,6 +1223,20 @@ switch $eco_step {
                 }
             }
             puts "ECO: wires of $count touched nets removed, the other nets kept"
+            # the nets that earlier tries of this route named
+            set listed [eco_route_listed]
+            set count 0
+            foreach name $listed {
+                set net [$block findNet $name]
+                if {$net eq "NULL"} { error "ECO: no net $name in [eco_env ECO_ROUTE_NETS]" }
+                dict set touched $name 1
+                set wire [$net getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                    incr count
+                }
+            }
+            if {[llength $listed]} { puts "ECO: wires of $count more nets removed, named by earlier tries" }
         } else {
             puts "ECO: wires of [eco_unroute_all $block $touched 1] nets removed, untouched clock nets kept"
         }
@@ -1222,16 +1245,16 @@ switch $eco_step {
         repair_antennas -iterations 5 -ratio_margin 20
         check_placement
         trunk_guides_high
-        # with ECO_ACCESS_RETRY=N, a route that stops on pins without an
-        # access point (DRT-1231) or ends with violations is run again up to
-        # N times, each time with the wires of more nets removed: the nets
-        # on the pins that the stop named, or the nets that the violations
-        # name. a net that kept its wire is not ripped up by the incremental
-        # route, so a touched net that meets it (at a worker's edge, mostly)
-        # stays a violation: in the clean run's first round 620 of 641
-        # violations paired a touched net with an untouched one, and 60
-        # iterations did not move the count. with every try spent the
-        # fallback below routes every net again.
+        # one detailed route a session: after a route that stopped (a pin
+        # without an access point, DRT-1231, on a net that kept its wire) a
+        # second detailed_route in the same session kept the stopped route's
+        # violations (641 in the clean run's first round, the same count and
+        # nets in each of three tries, each with those nets' wires removed),
+        # while a fresh session with the named net's wire removed routed
+        # clean in three iterations. so a route that stops or ends with
+        # violations adds the nets it names to ECO_ROUTE_NETS and exits with
+        # status 3, and the Makefile starts the next try; status 4 says that
+        # it named no net that was not listed already.
         proc eco_detailed_route {} {
             upvar #0 build build
             file delete -force $build/reports/$::env(ECO_TO)_drc.rpt
@@ -1273,35 +1296,23 @@ switch $eco_step {
         }
         set drt_log $build/logs/$::env(ECO_TO)_drt.log
         set stopped [catch {tee -file $drt_log eco_detailed_route} message]
-        for {set try 1} {$try <= [eco_env ECO_ACCESS_RETRY 0]} {incr try} {
-            set culprits [eco_route_culprits $block $stopped $drt_log]
-            if {![llength $culprits]} break
-            set count 0
+        set culprits [eco_route_culprits $block $stopped $drt_log]
+        if {[llength $culprits]} {
+            set cause [expr {$stopped ? "stopped ($message)" : "ended with violations"}]
+            if {[eco_env ECO_ROUTE_SCOPE all] ne "touched"} {
+                error "ECO: the route of every signal net $cause ($build/reports/$::env(ECO_TO)_drc.rpt)"
+            }
+            set listed [eco_route_listed]
+            set new {}
             foreach name $culprits {
-                dict set touched $name 1
-                set wire [[$block findNet $name] getWire]
-                if {$wire ne "NULL"} {
-                    odb::dbWire_destroy $wire
-                    incr count
-                }
+                if {$name ni $listed} { lappend new $name }
             }
-            set cause [expr {$stopped ? "stopped ($message)" : "ended with violations"}]
-            puts "ECO: detailed routing $cause naming [llength $culprits] nets; try $try with the wires of $count more nets removed"
-            global_route -congestion_iterations 30 -congestion_report_file $build/reports/$::env(ECO_TO)_congestion.rpt -verbose
-            trunk_guides_high
-            set stopped [catch {tee -file $drt_log eco_detailed_route} message]
-        }
-        if {$stopped || [llength [eco_route_culprits $block 0 $drt_log]]} {
-            set cause [expr {$stopped ? "stopped ($message)" : "ended with violations"}]
-            puts "ECO: detailed routing $cause; the clock nets are routed again too"
-            puts "ECO: wires of [eco_unroute_all $block $touched 0] nets removed"
-            global_route -congestion_iterations 30 -congestion_report_file $build/reports/$::env(ECO_TO)_congestion.rpt -verbose
-            trunk_guides_high
-            eco_detailed_route
-            if {[llength [eco_route_culprits $block 0 $drt_log]]} {
-                save_stage $::env(ECO_TO)_violations
-                error "ECO: the route of every net ended with violations ($build/reports/$::env(ECO_TO)_drc.rpt)"
-            }
+            puts "ECO: detailed routing $cause naming [llength $culprits] nets, [llength $new] not listed before"
+            if {![llength $new]} { exit 4 }
+            set out [open [eco_env ECO_ROUTE_NETS] a]
+            foreach name $new { puts $out $name }
+            close $out
+            exit 3
         }
         # saved ahead of the reports
         save_stage $::env(ECO_TO)
