@@ -105,3 +105,31 @@ global routing, 8 threads) found 163 endpoints under 10 ps on global-route
 estimates before its repair and 3 after it (worst +8.5 ps at SS); it was
 made while the ECO's count was taken for a real one, and the flow keeps its
 0 ps repair margin.
+
+Round 1's route again (commit db3cb2d)
+--------------------------------------
+
+The 641 violations were read from the retry's report: 620 paired a net of
+the round with a net that had kept its wire, 13 two nets of the round, 8 a
+net and a cell, and most lay on the edges of the detailed router's 3.99 um
+workers. The register of the stopped pin had no new or moved cell within
+2 um along its row or in the two rows above and below, and
+kept one preferred access point on each pin, so the stop did not come
+from a neighbouring ECO cell. With commit b7bd8a9 the route retried a
+route that ended with violations too, with the wires of the nets they
+named removed. The clean run's round-1 route was made again with it
+(18:40 to 19:50): the first route stopped on the same pin at 40% of its
+first iteration, having reached 641 violations at 30%; the second try
+(the stopped pin's net routed anew) ended at 641 after 64 iterations, and
+the third, with the 514 named nets' wires removed as well, ended at 641
+again and named the same 514 nets. It was stopped there.
+
+A hand session on the same database and edits (its own build folder, 14
+threads) removed the stopped pin's net's wire (``net1729``) together with
+the 443 touched nets before its one detailed route, and ended at 0
+violations after three iterations (2,012, 121, 70, 0). So a detailed route
+in the session of a stopped one keeps that route's violations, and the
+retries never had a chance. Since commit db3cb2d a try lists the nets
+that its stop or its violations name and ends with status 3, and the
+Makefile starts the next try in a new session (up to four, then every
+signal net routed again).

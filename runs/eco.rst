@@ -340,3 +340,14 @@ database carried 137 violations from round A's full route, and round B's
 full route in the signed-off run also ended with 39, so the retry was no
 worse than the fallback there, but it did not make that round clean.
 
+The in-session retry was later replaced by one detailed route a session
+(commit db3cb2d). In the first round of the final flow's clean run
+(runs/clean_run_final.rst) three in-session tries, each with more nets'
+wires removed, ended at the same 641 violations naming the same 514 nets;
+the first, stopped route had reached 641 at 30% of its first iteration. A
+fresh session on the same database and edits, with the stopped pin's net
+routed anew from the start, ended at 0 violations after three iterations.
+The 39 violations of the retry above may have had the same cause. A try
+now lists the nets that its stop or its violations name and ends, and the
+next try starts a new session.
+
