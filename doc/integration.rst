@@ -37,8 +37,8 @@ The insertion delays are targets that match the neighbouring blocks, not
 upper limits. Every register on a port path must lie at SS within 40 ps
 below its clock's target, and no register above it (specification, Clock
 structure). A port register that clocks early against a neighbour moves
-the hold and setup margins of the paths between the blocks. The signed-off
-database does not meet this yet, as the next section shows.
+the hold and setup margins of the paths between the blocks. The release
+database does not meet this, as the next sections show.
 
 ``sync_pulse`` is sampled on clk_core with an input delay of 380 ps. If c is
 the clk_core edge that samples it high, clk_d2 rises on clk_core edges
@@ -59,8 +59,8 @@ Clock insertion as built
 
 The insertion delay is measured from the clock's source port, the
 ``clk_core`` pin for the divided clocks, to the clock pins of the registers
-and memories. The figures are from the clock report on the signed-off
-database of commit ff2eaa7 (runs/clock_htree_route5h.txt), in ps.
+and memories. The figures are from the clock report on the release
+database (runs/clock_report_release.txt), in ps.
 
 .. list-table::
    :header-rows: 1
@@ -73,47 +73,45 @@ database of commit ff2eaa7 (runs/clock_htree_route5h.txt), in ps.
      - Target at SS
    * - clk_core
      - registers
-     - 2,378
-     - 314.2 / 333.7 / 373.0
-     - 214.6 / 226.6 / 252.7
-     - 350, missed
+     - 2,379
+     - 265.0 / 286.5 / 307.4
+     - 172.3 / 190.8 / 205.4
+     - 350
    * - clk_d2
      - registers
      - 38
-     - 305.6 / 328.7 / 339.9
-     - 208.1 / 221.6 / 227.1
+     - 260.8 / 281.6 / 290.9
+     - 174.2 / 186.5 / 191.1
      - 420
    * - clk_d4
      - registers
      - 8,071
-     - 314.5 / 342.5 / 370.6
-     - 213.6 / 231.4 / 252.2
+     - 267.5 / 294.1 / 327.7
+     - 177.9 / 194.5 / 215.8
      - 420
    * - clk_d4
      - memories
      - 6
-     - 316.2 / 331.8 / 351.6
-     - 220.5 / 228.7 / 246.5
+     - 260.2 / 289.3 / 310.6
+     - 174.8 / 196.7 / 217.0
      - 420
    * - clk_fab
      - registers
      - 94
-     - 334.8 / 336.7 / 338.0
-     - 185.3 / 187.2 / 188.5
+     - 331.5 / 333.6 / 335.4
+     - 183.4 / 185.6 / 187.4
      - 350
 
-The latest clk_core register is 23.0 ps above its target. Every clk_d2 and
-clk_d4 register lies below the band of 380 to 420 ps, so a neighbour built
-to the targets sees this block's divided-clock port registers early. The
-clk_fab registers lie within their band. The clock tree is being changed to
-pad the port-register branches into their bands and to bring clk_core
-within its target.
+Every clock meets its insertion target. Every clk_d2 and clk_d4 register
+lies below the band of 380 to 420 ps, so a neighbour built to the targets
+sees this block's divided-clock port registers early. The clk_fab
+registers lie within their band.
 
 Insertion at the port registers
 -------------------------------
 
-The figures are from the clock report on the signed-off database of
-commit ff2eaa7 (runs/clock_report_signed_off.txt, section e), in ps. Only
+The figures are from the clock report on the release database
+(runs/clock_report_release.txt, section e), in ps. Only
 the control port lies in its band; the others miss it (runs/port_bands.rst),
 so a neighbour built to the targets clocks its side of them later than this
 block does.
@@ -131,38 +129,38 @@ block does.
      - ``sync_pulse``
      - clk_core
      - 310 to 350
-     - 335.5 / 350.2 / 361.0
-     - 227.5 / 236.9 / 243.6
+     - 286.9 / 295.7 / 305.1
+     - 190.2 / 196.6 / 203.0
    * - Transmit reference
      - ``tx_data``, ``tx_valid``
      - clk_d2
      - 380 to 420
-     - 305.6 / 330.3 / 339.9
-     - 208.1 / 222.2 / 227.1
+     - 260.8 / 282.9 / 290.9
+     - 174.2 / 186.9 / 191.1
    * - Receive
      - ``rx_data``, ``rx_valid``
      - clk_d4
      - 380 to 420
-     - 344.5 / 349.2 / 351.8
-     - 228.5 / 232.8 / 234.6
+     - 318.5 / 323.6 / 325.0
+     - 209.0 / 213.1 / 214.2
    * - Residual
      - ``res_data``, ``res_valid``
      - clk_d4
      - 380 to 420
-     - 343.9 / 347.4 / 352.3
-     - 228.0 / 231.0 / 234.9
+     - 298.9 / 315.9 / 324.4
+     - 195.7 / 207.7 / 213.5
    * - Scheduler
      - ``sched_data``, ``sched_valid``, ``sched_ready``
      - clk_d4
      - 380 to 420
-     - 324.2 / 345.8 / 353.2
-     - 219.9 / 236.0 / 239.6
+     - 277.8 / 280.6 / 288.7
+     - 183.7 / 186.1 / 192.0
    * - Control
      - ``ahb_*``
      - clk_fab
      - 310 to 350
-     - 334.8 / 336.7 / 338.0
-     - 185.3 / 187.2 / 188.5
+     - 331.5 / 333.6 / 335.4
+     - 183.4 / 185.6 / 187.4
 
 Pins
 ----
@@ -207,10 +205,10 @@ Power
 
 The block has one VDD and one VSS pin, each made of 19 straps on M9 that
 run across the core from south to north (pin table, Supply pins). On the
-workload at TT (0.70 V) it draws 34.08 mW, which is 48.7 mA through each
+workload at TT (0.70 V) it draws 34.21 mW, which is 48.9 mA through each
 rail. That figure counts each memory's Liberty power plus the statement of
 work's 3 mW for each 64x256 memory and 1.5 mW for each 64x64 memory. The
-figures are from the sign-off of the signed-off database of commit ff2eaa7.
+figures are from the sign-off of the release database.
 
 The static drop limit of 2% per rail runs from the bump to the cell, and in
 a hierarchy the levels share it, since their drops add. Sign-off measures
@@ -226,11 +224,11 @@ the block's M9 straps, may take what the block leaves of the limit:
      - Block's drop
      - Left for the chip's grid
    * - VDD
-     - 1.57%
-     - 0.43% (3.0 mV)
+     - 1.67%
+     - 0.33% (2.3 mV)
    * - VSS
-     - 1.82%
-     - 0.18% (1.24 mV)
+     - 1.98%
+     - 0.02% (0.15 mV)
 
 These shares hold for bumps at least as dense as the model, and at the
 workload's power. A chip with fewer or farther bumps over the block raises
@@ -291,6 +289,6 @@ SS, so the files read without the sign-off command's ``sdc.tcl``. At FF the
 budget then counts from that register's FF arrival, where sign-off picks the
 register nearest the FF mean; the difference between the two has not been
 measured. Read back with the hand-off netlist and SPEF, the SDCs of the
-trunk ECO database gave the slacks that sign-off gives for it: func setup
-+9.7 ps and hold +30.7 ps at SS, shift hold +12.0 ps at FF
-(runs/views_readback.rst).
+release database gave the slacks that sign-off gives for it: func setup
++10.3 ps and hold +32.5 ps at SS, shift hold +12.0 ps at FF (the release
+run's read-back; the method is in runs/views_readback.rst).

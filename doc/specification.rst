@@ -793,10 +793,9 @@ assessed at TT (0.70 V) with the power of the workload, so the limit is
 14.0 mV. The analysis adds the statement of work's macro power, 3 mW for
 each 64x256 memory and 1.5 mW for each 64x64 memory (12 mW in all), to each
 memory's own Liberty power (7.93 mW), so the memories count 19.93 mW of the
-34.08 mW. The figures are from the sign-off of the signed-off database of
-commit ff2eaa7.
+34.21 mW. The figures are from the sign-off of the release database.
 
-.. list-table:: Static IR drop at TT, 34.08 mW
+.. list-table:: Static IR drop at TT, 34.21 mW
    :header-rows: 1
 
    * - Rail
@@ -804,10 +803,10 @@ commit ff2eaa7.
      - Worst drop
    * - VDD
      - 14.0 mV (2%)
-     - 11.0 mV (1.57%)
+     - 11.7 mV (1.67%)
    * - VSS
      - 14.0 mV (2%)
-     - 12.76 mV (1.82%)
+     - 13.9 mV (1.98%)
 
 The drop is measured from the modelled bumps, so it is the block's own
 share of the limit. The integration notes give the share that is left for
@@ -1007,7 +1006,9 @@ As built
 This table holds the figures of the clock tree as built, each marked with
 its run. "Signed off" is the clock report on the signed-off database of
 commit ff2eaa7, every register pair examined
-(runs/clock_report_signed_off.txt). "Trunk ECO" is the same database with
+(runs/clock_report_signed_off.txt). "Release" is the clock report on the
+release database, the clean run of the final flow
+(runs/clock_report_release.txt). "Trunk ECO" is the database of ff2eaa7 with
 the trunk and H-tree on M6 and M7 and two trunk stages (runs/clock_trunk.rst).
 "Fourth route" is the
 clk_core path of register ``est_index[0]`` on the fourth route of the
@@ -1103,9 +1104,61 @@ credit, setup side / hold side, in ps. The insertion delays per clock at SS and 
      -
      - band
      - Signed off
+   * - clk_core insertion, max (mean)
+     - 307.4 (286.5)
+     - 205.4 (190.8)
+     - 350
+     - Release
+   * - Skew within clk_core
+     - -80.1 / 51.4
+     - -55.7 / 34.1
+     - 80
+     - Release
+   * - Skew within clk_d2
+     - -28.4 / 33.6
+     - -16.9 / 18.3
+     - 80
+     - Release
+   * - Skew within clk_d4
+     - -88.8 / 96.2
+     - -57.1 / 58.8
+     - 80
+     - Release
+   * - Skew within clk_fab
+     - -7.2 / 7.2
+     - -5.8 / 5.4
+     - 80
+     - Release
+   * - Crossing clk_d2 to clk_core (credit)
+     - 40.6 (24.6)
+     - 25.5 (15.8)
+     - 80
+     - Release
+   * - Crossing clk_core to clk_d2 (credit)
+     - -40.9 (24.6)
+     - -25.8 (15.8)
+     - 80
+     - Release
+   * - Crossing clk_core to clk_d4 (credit)
+     - 91.0 (15.6)
+     - 60.2 (10.1)
+     - 80
+     - Release
+   * - Crossing clk_d4 to clk_core (credit)
+     - -66.7 (15.6)
+     - -42.2 (10.1)
+     - 80
+     - Release
+   * - Port registers in their band
+     - ahb_ only; tx_, rx_, res_, sched_ and sync_pulse below
+     - 
+     - band
+     - Release
 
 Every crossing figure of the signed-off database meets its limit; clk_core
-insertion, skew within clk_d4 and the port bands miss. On the fourth route the
+insertion, skew within clk_d4 and the port bands miss. The release database
+meets clk_core insertion and misses skew within clk_core and clk_d4, the
+clk_core to clk_d4 crossing and the port bands. On the fourth route the
 clk_core trunk and H-tree took 201 ps, where the plan gives them 170 ps.
 
 Timing budgets

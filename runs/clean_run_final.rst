@@ -133,3 +133,118 @@ retries never had a chance. Since commit db3cb2d a try lists the nets
 that its stop or its violations name and ends with status 3, and the
 Makefile starts the next try in a new session (up to four, then every
 signal net routed again).
+
+The loop to the end
+-------------------
+
+``make -j4 FLOW_THREADS=4 signoff`` went on from round 1's route at 20:18
+(commit db3cb2d, round 1's analysis files kept, since only the route step
+changed). Round 1's route stopped once more on ``net1729`` and its second
+try, in a new session, routed clean, the same result as the hand session.
+Rounds 2 and 3 found little, and round 4 found nothing, which ended the
+loop for the first time in any run.
+
+.. list-table:: ECO rounds of the release run
+   :header-rows: 1
+
+   * - Round
+     - Edits
+     - Hold delay cells
+     - Route
+     - End
+   * - 1
+     - 7 clock, 30 load buffers, 1 port cell, 29 SLVT swaps
+     - 295 pins
+     - try 1 stopped (DRT-1231), try 2 clean (2,012, 121, 70, 0)
+     - 20:48
+   * - 2
+     - 1 load buffer, 4 SLVT swaps
+     - 29 pins
+     - clean (256, 16, 10, 0)
+     - 21:25
+   * - 3
+     - none
+     - 3 pins
+     - clean (9, 1, 1, 0)
+     - 22:05
+   * - 4
+     - none
+     - none
+     - copied, loop ended
+     - 22:22
+
+The rounds' sessions took 15 to 20 minutes each and their routes 18 to 30.
+Finishing took 6.5 minutes (to 22:29) and the views 2.5 (to 22:31). The own
+checks then ran beside sign-off and ended by 22:43. The sign-off run of
+the make, which compares with the record, was stopped, because the record
+held the figures of the trunk ECO database (884,857 um of wire against
+940,115), and ``make record`` ran on the same database from 22:36 to 23:28.
+After its record was committed (2bbf1d1), ``make signoff`` ran again at that
+commit.
+
+Results
+-------
+
+``make record`` (``signoff run --record``), 44 minutes at ``-j 8``:
+
+::
+
+    FAIL  goals        5 of 6 items passed, 0 s
+            fail die_area_um2: 36040 (at most 35790)
+    SIGNOFF FAIL sic (not signed off): 27 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Sign-off figures (``scripts/run_summary.py``)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup, func SS / hold, FF
+     - +10.3 / +12.0 ps
+   * - Hold, func SS / TT
+     - +32.5 / +19.7 ps
+   * - Power on the workload at TT
+     - 34.21 mW (19.93 macros, 4.47 clock)
+   * - Static IR drop, VDD / VSS
+     - 1.67% / 1.98%
+   * - DRC, router violations
+     - 0, 0
+   * - Wire
+     - 940,115 um
+   * - Synthesized cells
+     - 111,913
+   * - Die
+     - 36,040.3 um2 (goal at most 35,790)
+
+The die misses its goal because ``flow/floorplan.tcl`` sizes the core from
+the synthesized cell area at 54%, and this synthesis gives 111,913 cells
+(110,487 when the outline was frozen at 237.98 x 150.39 um), so the core
+came out 234.47 x 146.61 um. The floorplan must keep the frozen outline.
+
+The own checks on the same database (``build/sic/logs/9_*.log``): floorplan
+check PASS (SLVT 21.4%, 54.0% at the floorplan, 60.1% placed), phase
+simulation PASS (27 cases), four-state reset simulation PASS (887 samples),
+scan shift PASS (8 chains of 1,322 to 1,323 flops, 0 mismatches), views
+read-back PASS (func setup +10.3 ps and hold +32.5 ps at SS, shift hold
++12.0 ps at FF), and the clock report FAIL with 9 findings at SS
+(runs/clock_report_release.txt):
+
+::
+
+    clk_core  registers    2379    265.0    286.5    307.4      350     -42.6
+    FAIL: clk_core setup skew -80.1 ps on u_rst_core.stage_2$_DFF_P_/CLK -> est_valid$_SDFF_PP0_/D
+    FAIL: clk_d4 setup skew -88.8 ps on u_blend.state[0]$_SDFFE_PN0P_/CLK -> swap_index[5]$_SDFFE_PN0P_/D
+    FAIL: clk_d4 hold skew 96.2 ps on u_bank.u_ram0.u_macro/clk -> u_blend.g_tap[6].shifted_shadow[27]$_SDFF_PN0_/D
+    FAIL: clk_core>clk_d4 skew 91.0 ps exceeds 80.0 ps
+
+and the five port-register bands (every register below its band but
+``ahb_``). The FF corner passes. clk_core insertion is 307.4 ps against 350,
+met for the first time by a run of the flow (346.3 ps on the trunk ECO
+database, 373.0 on that of ff2eaa7); clk_d4's registers spread from 267.5
+to 327.7 ps, wider than the trunk ECO database's, which the skew misses
+follow.
+
+Wall time: synthesis to the routed database 3 h 3 min; the ECO loop, with
+round 1's sessions (15 min) and its route as made at the end (30 min), and
+rounds 2 to 4 (94 min), 2 h 19 min; finishing and views 9 min; sign-off
+44 min beside the own checks. About 6 h 15 min in all, on a machine that
+other runs shared in the first half.

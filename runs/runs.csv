@@ -47,3 +47,4 @@ run,netlist,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 46,present RTL with scan chains,sign-off,9.7,,12.0,0,0,16358.9,eco_loop.rst
 47,present RTL with scan chains,ECO round 1,,,,,0,,skew_split.rst
 48,present RTL with scan chains,ECO round 1,-4.9,-7.5,-111.4,0,641,,clean_run_final.rst
+49,present RTL with scan chains,sign-off,10.3,,12.0,0,0,16594.6,clean_run_final.rst

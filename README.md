@@ -18,51 +18,35 @@ acceptance results are beside it in `doc/`.
 
 ## Status
 
-**Not signed off at the specification's clock targets.** The best routed
-database is the trunk ECO database: the database of commit ff2eaa7 with the
-clk_core trunk and H-tree rerouted on M6 and M7 and two trunk stages
-removed (runs/clock_trunk.rst), after one round of the ECO loop
-(runs/eco_loop.rst). It gives SIGNOFF PASS with 29 checks (configuration
-and RTL of commit 63a62fe, whose RTL is that of ff2eaa7), and meets clk_core
-insertion (346.3 ps against 350). The project's own clock
-report on it fails two targets that sign-off does not measure
-(runs/clock_report_trunk_eco.txt): skew within clk_d4 (-82.7 / 84.5 ps
-against 80, found once the report examined every register pair rather than
-2,000 endpoints) and the insertion bands of the port registers. Both stand
-in `signoff/pending`, with the clk_core row until a clean run of the flow
-meets it.
+**Release 1.0, not signed off.** The release database is the clean
+`make signoff` of the final flow (runs/clean_run_final.rst): a fresh clone
+with an empty build folder, carried from synthesis to the hand-off views
+and run to the end with the flow of commit db3cb2d, whose flow files the
+release commit keeps. Sign-off on it (`make record`, then `make signoff`,
+which compares with that record) passes 27 checks and fails one goal: the
+die is 36,040.3 um2 against the outline frozen at 35,790 um2, because the
+floorplan sized the core from this run's synthesis (111,913 cells) rather
+than keeping the frozen outline. The project's own checks pass on the same
+database (floorplan check, phase simulation, four-state reset simulation,
+scan shift through all eight chains, read-back of the views), except the
+clock report, which misses skew within clk_core and clk_d4, the clk_core to
+clk_d4 crossing and the port-register bands. Each miss stands in
+`signoff/pending`.
 
-The present flow (trunk and H-tree on M6 and M7 with two trunk stages,
-hold stages timed as sign-off times them, the ECO loop, the `sic_clkgen`
-fix for a `sync_pulse` pulse on the last edge of reset) has not yet been
-signed off from a clean checkout, so there is no Release 1.0. Its clean run
-(runs/clean_run_final.rst) went from synthesis through the detailed route
-(0 violations, 940,860 um) in 3 h 3 min. Its first ECO round exposed a
-fault in the ECO sessions: they replayed the round's edits after reading
-the SDC, so a clone of a divider gate carried clk_core to clk_d4
-registers, and the setup step chased misses of up to 2,947 ps that were
-not there. The sessions now replay the edits first (19 endpoints under the
-10 ps margin on the same database, worst -19.5 ps). With that, the loop's
-first round added hold cells on 295 pins, and its route stopped on a
-register's scan pin without an access point (DRT-1231); the retry ended
-with 641 violations over the whole die. Finishing, sign-off and the clock
-report of the final flow are still to come, and the ECO route needs a fix
-first.
-
-Other changes since the trunk ECO database:
-
-- The port-register bands were tried twice and missed (runs/port_bands.rst).
-- Skew within clk_d4 was tried a second time, by splitting the late divider
-  gates of `u_blend`, and got worse (runs/skew_split.rst).
-- The hand-off SDCs are written resolved on the final database and read
-  without the sign-off command's files (runs/views_readback.rst).
-- A clean `make signoff` of commit ca85487, the flow before these changes,
-  repeated the signed-off build exactly as far as it ran
-  (runs/clean_run.rst).
+The release run met clk_core insertion (307.4 ps against 350), which no
+earlier run of the flow did. An earlier database, built over several
+sessions with the clk_core trunk moved to M6 and M7 as an ECO (the trunk
+ECO database, runs/clock_trunk.rst), had SIGNOFF PASS under the limits of
+its day, with clk_d4 skew and the port bands missed; it cannot be rebuilt
+by `make`, so it is not the release.
 
 ## Targets and measured results
 
-Figures from the trunk ECO database (runs/clock_trunk.rst) or the database of commit ff2eaa7, as each row says; the two differ only in the clk_core trunk.
+Figures from the release database (the clean run, flow of commit db3cb2d)
+unless a row says otherwise. Sign-off figures come from its report
+(runs/signoff.csv), clock figures from the clock report
+(runs/clock_report_release.txt), and the bench figures from sign-off's
+bench check on the RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -70,18 +54,18 @@ Figures from the trunk ECO database (runs/clock_trunk.rst) or the database of co
 | Receive latency, fixed | at most 6 clk_d4 cycles | 2 in every run | bench, all runs |
 | Transmit latency | at most 10 clk_d4 cycles | 9 worst (8 in `workload`) | bench, all runs |
 | Update time at 12 taps | at most 200 clk_d4 cycles | 144 (64 at 8 taps, scaled by 144/64) | bench `workload` |
-| Setup, every mode and corner | no negative slack | +9.7 ps func SS (+6.5 on the database of ff2eaa7) | sign-off of the trunk ECO database |
-| Hold, every mode and corner | no negative slack | +12.0 ps FF (+8.2 on the database of ff2eaa7) | sign-off of the trunk ECO database |
-| Crossing skew per clock pair, after credit | 80 ps | SS: 44.8, -44.1, 67.1, -64.2 ps; FF within 43 ps | runs/clock_report_trunk_eco.txt; doc/crossing_skew.rst (commit ff2eaa7's database) |
-| Skew within a domain, after credit, every pair | 80 ps | SS: clk_core -68.4 / 75.9, clk_d2 40.4, clk_d4 -82.7 / 84.5 (missed), clk_fab 7.5 ps | runs/clock_report_trunk_eco.txt |
-| Insertion at SS, maximum | 350 ps (clk_core, clk_fab), 420 ps (divided), targets | clk_core 346.3 (373.0 on the database of ff2eaa7), clk_d2 314.3, clk_d4 343.9, clk_fab 338.0 | runs/clock_report_trunk_eco.txt |
-| Port registers in [target - 40 ps, target] at SS | every interface | ahb_ met; tx_, rx_, res_, sched_ below, one sync_pulse register below (missed) | runs/clock_report_trunk_eco.txt, runs/port_bands.rst |
-| Static IR drop | 2% per rail | 1.82% (VSS) | sign-off of the trunk ECO database |
-| Power, workload at TT | none given | 34.06 mW (19.93 mW macros, 4.46 mW clock) | sign-off of the trunk ECO database |
-| SLVT share | at most 35% of cells | 21.5% | `make check-floorplan` on the trunk ECO database |
-| Outline | 1.6:1, 54% at the floorplan | core 233.66 x 146.07 um, die 237.98 x 150.39 um (35,790 um2, the goal), 59.8% placed | sign-off, commit ff2eaa7 |
-| Instances | about 50,000 (estimate); 110,000 planned, at most 1.5 times that | 110,487 synthesized cells and 6 macros | sign-off, commit ff2eaa7 |
-| DRC, LVS, routing | clean | 0 violations, 884,991 um of wire | sign-off of the trunk ECO database |
+| Setup, every mode and corner | no negative slack | +10.3 ps (func, SS) | sign-off |
+| Hold, every mode and corner | no negative slack | +12.0 ps (FF) | sign-off |
+| Insertion at SS, maximum | 350 ps (clk_core, clk_fab), 420 ps (divided), targets | clk_core 307.4, clk_d2 290.9, clk_d4 327.7 (macros 310.6), clk_fab 335.4 | clock report |
+| Skew within a domain, after credit, every pair | 80 ps | SS: clk_core -80.1 (missed) / 51.4, clk_d2 -28.4 / 33.6, clk_d4 -88.8 / 96.2 (missed), clk_fab 7.2 ps | clock report |
+| Crossing skew per clock pair, after credit | 80 ps | SS: clk_d2 to clk_core 40.6, clk_core to clk_d2 -40.9, clk_core to clk_d4 91.0 (missed), clk_d4 to clk_core -66.7 ps; FF at most 60.2 ps | clock report, doc/crossing_skew.rst |
+| Port registers in [target - 40 ps, target] at SS | every interface | ahb_ met; tx_, rx_, res_, sched_ and sync_pulse below their bands (missed) | clock report |
+| Static IR drop | 2% per rail | 1.98% | sign-off |
+| Power, workload at TT | none given | 34.21 mW (19.93 mW macros, 4.47 mW clock) | sign-off |
+| SLVT share | at most 35% of cells | 21.4% | floorplan check |
+| Outline | 1.6:1, 54% at the floorplan, die at most 35,790 um2 (frozen) | core 234.47 x 146.61 um (1.599), 54.0% at the floorplan, 60.1% placed; die 36,040.3 um2 (missed) | floorplan check, sign-off |
+| Instances | about 50,000 (estimate); 110,000 planned, at most 1.5 times that | 111,913 synthesized cells and 6 macros | sign-off |
+| DRC, LVS, routing | clean | 0 violations, 940,115 um of wire | sign-off |
 
 The instance count is about twice the first estimate: the RLS engine's four
 exact 32 x 18 complex multiply-accumulate units are about half of it and do
@@ -123,34 +107,32 @@ shift simulation and the floorplan check are the project's own scripts.
 
 Each stands in `signoff/pending` with its figure and cause:
 
+- The die area goal: the floorplan must keep the outline frozen at
+  237.98 x 150.39 um rather than size it from each synthesis. The release
+  run's core is 0.7% larger.
+- Skew within clk_core (-80.1 ps) and clk_d4 (-88.8 / 96.2 ps) at SS. Two
+  attempts on earlier databases missed within clk_d4: a leaf evening on
+  extracted wires (-107.4 ps, runs/eco_loop.rst) and splitting the late
+  divider gates (-87.5 / 92.3 ps, runs/skew_split.rst). The best figure is
+  -82.7 / 84.5 ps on the trunk ECO database.
+- The clk_core to clk_d4 crossing at SS, 91.0 ps after credit (67.1 on the
+  trunk ECO database). No attempt on the release database yet.
 - Port-register insertion bands: two attempts missed (runs/port_bands.rst).
   A fix needs a reset flop of their own for the port registers and a clk_d2
   retiming stage before the transmit crossing, both RTL changes.
-- Skew within clk_d4 at SS, -82.7 / 84.5 ps on the trunk ECO database
-  (-82.6 / 81.8 on that of ff2eaa7). A leaf evening on extracted wires made
-  it worse (-107.4 ps, runs/eco_loop.rst) and is off; splitting the late
-  divider gates made it -87.5 / 92.3 ps and was not kept
-  (runs/skew_split.rst).
-- clk_core insertion, met by the trunk ECO database (346.3 ps) but not yet
-  by a clean run of the flow.
 
 Known weaknesses of the flow:
 - An ECO route of its touched nets can stop on a pin without an access
-  point (DRT-1231), always a register's scan pin in the runs so far. The
-  cause is not found: the router computes access points for every unique
-  instance, and the cells beside the failing pins were not new. The route
-  then retries with those pins' nets routed again, and falls back to
-  routing every net. In the clean run of the final flow the retry ended
-  with 641 violations spread over the die (runs/clean_run_final.rst),
-  which nothing in the loop removes.
-- Hold at FF came out at +8.2 ps on the database of ff2eaa7, under the
-  ECO's 12 ps margin, because round H's sessions analysed its clock edits
-  before their nets were routed again. The loop now ends only on a round
-  whose fresh extraction needs no change, or at its limit; one round on the
-  trunk ECO database brought hold at FF to +12.0 ps.
-- The ECO loop has run one round at a time only (runs/eco_loop.rst), never
-  to its end; its band and leaves steps are off, since both made the clock
-  figures worse once routed.
+  point (DRT-1231) on a net that kept its wire. Why the pin loses its
+  access point is not known. A second detailed route in the same session
+  kept the stopped route's violations, so each try now runs in a session
+  of its own with the named nets routed anew (runs/clean_run_final.rst):
+  in the release run the second try routed clean.
+- The ECO loop's band and leaves steps are off, since both made the clock
+  figures worse once routed. In the release run the loop ran three rounds
+  with changes and ended on a fourth that needed none.
+- The IR drop of 1.98% leaves little of the 2% limit, and the macro powers
+  behind it are estimates from the statement of work.
 
 The block is one flat level, so flat timing across levels and the sharing
 of the IR-drop limit between levels do not arise inside it.
