@@ -243,6 +243,17 @@ database, 373.0 on that of ff2eaa7); clk_d4's registers spread from 267.5
 to 327.7 ps, wider than the trunk ECO database's, which the skew misses
 follow.
 
+``make signoff`` at commit 2bbf1d1, which compares with that record, from
+23:41 to 00:42 (the views again, sign-off 51 minutes at ``-j 8`` beside the
+own checks, which repeated their results):
+
+::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF OPEN sic (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The make ends with status 2, since the clock report fails.
+
 Wall time: synthesis to the routed database 3 h 3 min; the ECO loop, with
 round 1's sessions (15 min) and its route as made at the end (30 min), and
 rounds 2 to 4 (94 min), 2 h 19 min; finishing and views 9 min; sign-off

@@ -18,16 +18,17 @@ acceptance results are beside it in `doc/`.
 
 ## Status
 
-**Release 1.0, not signed off.** The release database is the clean
+**Release 1.0 (tag `v1.0`), not signed off.** The release database is the clean
 `make signoff` of the final flow (runs/clean_run_final.rst): a fresh clone
 with an empty build folder, carried from synthesis to the hand-off views
 and run to the end with the flow of commit db3cb2d, whose flow files the
-release commit keeps. Sign-off on it (`make record`, then `make signoff`,
-which compares with that record) passes 27 checks and fails one goal: the
-die is 36,040.3 um2 against the outline frozen at 35,790 um2, because the
-floorplan sized the core from this run's synthesis (111,913 cells) rather
-than keeping the frozen outline. The project's own checks pass on the same
-database (floorplan check, phase simulation, four-state reset simulation,
+release commit keeps. `make signoff` at commit 2bbf1d1, which compares
+with the record that `make record` wrote from the same database, gives
+**SIGNOFF OPEN**: 28 checks pass, the record among them, and the die-area
+goal is open. The die is 36,040.3 um2 against the outline frozen at
+35,790 um2, because the floorplan sized the core from this run's synthesis
+(111,913 cells) rather than keeping the frozen outline. The project's own
+checks pass on the same database (floorplan check, phase simulation, four-state reset simulation,
 scan shift through all eight chains, read-back of the views), except the
 clock report, which misses skew within clk_core and clk_d4, the clk_core to
 clk_d4 crossing and the port-register bands. Each miss stands in
