@@ -490,9 +490,13 @@ Floorplan
 The block is a rectangle of 1.6:1, long side east-west. Its core is sized
 so that the synthesized cells and the six macros fill 54% of it, and is then
 rounded up to whole sites (0.054 um) and rows (0.27 um). The die adds a
-margin of 2.16 um, eight rows, on every side. The figures below are from the
-floorplan stage, the floorplan check and the sign-off of the signed-off
-database of commit ff2eaa7.
+margin of 2.16 um, eight rows, on every side. The outline was frozen at RTL
+freeze from the synthesis of commit ff2eaa7, and the floorplan stage keeps
+it (4,327 sites by 541 rows) whatever a later synthesis gives, so the
+starting utilization follows the synthesis (54.4% for the 111,913 cells of
+the release run). The figures below are from the floorplan stage, the
+floorplan check and the sign-off of the signed-off database of commit
+ff2eaa7.
 
 .. list-table:: Outline
    :header-rows: 1

@@ -36,6 +36,10 @@ set abc_load_ff 3.898
 
 # floorplan
 set core_utilization 0.54
+# outline frozen at RTL freeze (233.658 x 146.07 um core), from the first
+# synthesis at the starting utilization
+set core_sites 4327
+set core_rows 541
 set aspect_ratio 1.6
 set core_margin 2.16
 set site asap7sc7p5t

@@ -22,19 +22,20 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+# the outline stays as frozen, whatever a later synthesis gives
 set site_width 0.054
 set row_height 0.27
-set core_width [expr {$site_width * ceil(sqrt($core_area * $aspect_ratio) / $site_width)}]
-set core_height [expr {$row_height * ceil($core_width / $aspect_ratio / $row_height)}]
+set core_width [expr {$site_width * $core_sites}]
+set core_height [expr {$row_height * $core_rows}]
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 set core_x0 $core_margin
 set core_y0 $core_margin
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 set die_x1 [expr {$core_x1 + $core_margin}]
 set die_y1 [expr {$core_y1 + $core_margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-    $cell_area $macro_area $core_width $core_height $die_x1 $die_y1]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, %.1f%% utilization" \
+    $cell_area $macro_area $core_width $core_height $die_x1 $die_y1 [expr {100 * $start_utilization}]]
 
 initialize_floorplan -site $site -die_area "0 0 $die_x1 $die_y1" \
     -core_area "$core_x0 $core_y0 $core_x1 $core_y1"

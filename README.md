@@ -108,9 +108,11 @@ shift simulation and the floorplan check are the project's own scripts.
 
 Each stands in `signoff/pending` with its figure and cause:
 
-- The die area goal: the floorplan must keep the outline frozen at
-  237.98 x 150.39 um rather than size it from each synthesis. The release
-  run's core is 0.7% larger.
+- The die area goal: the release run's core is 0.7% larger than the
+  outline frozen at 237.98 x 150.39 um, because the floorplan sized it from
+  that run's synthesis. The floorplan now keeps the frozen outline (54.4%
+  at the start with the release run's netlist, floorplan stage only); no
+  run from that fix to sign-off has been made.
 - Skew within clk_core (-80.1 ps) and clk_d4 (-88.8 / 96.2 ps) at SS. Two
   attempts on earlier databases missed within clk_d4: a leaf evening on
   extracted wires (-107.4 ps, runs/eco_loop.rst) and splitting the late
