@@ -107,6 +107,7 @@ module sic_regs #(
                      || (local_region && (ahb_hwrite || ahb_haddr[11:3] != 9'd0));
     wire forwarded    = transfer && !refused && !local_region;
     wire answer_taken = (bus_state == BUS_WAIT) && acknowledge_fab;
+    wire raise_request = (bus_state == BUS_START) && settled && !acknowledge_fab;
 
     assign ahb_hreadyout = (bus_state == BUS_READY);
     assign ahb_hrdata    = !local_read      ? read_data :
@@ -141,7 +142,7 @@ module sic_regs #(
                     end
                 end
                 BUS_START: begin
-                    if (settled && !acknowledge_fab) begin
+                    if (raise_request) begin
                         bus_state <= BUS_WAIT;
                         request   <= 1'b1;
                     end
@@ -163,19 +164,31 @@ module sic_regs #(
         end
     end
 
-    // held request, stable while the request is up
+    // address phase of a forwarded transfer, kept until its request goes up
+    reg [12:0] next_address;
+    reg        next_write;
+
     always @(posedge clk_fab) begin
         if (!ahb_hresetn) begin
-            held_address <= 13'd0;
-            held_write   <= 1'b0;
-            held_data    <= 32'd0;
-        end else begin
-            if (forwarded) begin
-                held_address <= ahb_haddr[14:2];
-                held_write   <= ahb_hwrite;
-            end
-            if (bus_state == BUS_START && held_write)
-                held_data <= ahb_hwdata;
+            next_address <= 13'd0;
+            next_write   <= 1'b0;
+        end else if (forwarded) begin
+            next_address <= ahb_haddr[14:2];
+            next_write   <= ahb_hwrite;
+        end
+    end
+
+    // held request, loaded only at the edge where the request goes up and
+    // kept until the next one. The held registers have no reset: a request
+    // that a bus reset withdraws can still be taken by the clk_d4 half for
+    // up to two clk_d4 edges, and it must find the access that it was raised
+    // for. After a bus reset no request goes up before the settle count, by
+    // which time the clk_d4 half has been reset
+    always @(posedge clk_fab) begin
+        if (ahb_hresetn && raise_request) begin
+            held_address <= next_address;
+            held_write   <= next_write;
+            held_data    <= next_write ? ahb_hwdata : 32'd0;
         end
     end
 

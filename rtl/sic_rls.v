@@ -126,6 +126,7 @@ module sic_rls #(
     reg [15:0] last_start;
     reg        request_loaded;
     reg        request_stale;
+    reg        request_swapped;
     reg [8:0]  request_age;
     reg        request_has_resid;
     reg [31:0] request_resid;
@@ -139,6 +140,13 @@ module sic_rls #(
     // already been served by the kernel and is kept, and so is one kept
     // across a restart, whose number is no longer comparable
     wire swap_cancel    = swap_event & snap_request & !request_stale & (((snap_target - swap_index) & 16'h8000) == 16'd0);
+
+    // a swap at an estimate in (n_u, n_u + SPAN] after the snapshot's
+    // estimate n_u drops the change of that update, at whatever stage the
+    // request is: before the snapshot is seen, loaded, waiting for a P
+    // initialisation or starting in the same cycle
+    wire [15:0] request_lead = swap_index - snap_target;
+    wire        request_hit  = swap_event & snap_request & (request_lead != 16'd0) & (request_lead <= SPAN);
     wire restart_cancel = restart_seen & snap_request & !loaded_now;
     wire enable_cancel  = !update_enable & snap_request;
 
@@ -160,6 +168,7 @@ module sic_rls #(
             snap_target   <= 16'd0;
             request_loaded    <= 1'b0;
             request_stale     <= 1'b0;
+            request_swapped   <= 1'b0;
             request_age       <= 9'd0;
             request_has_resid <= 1'b0;
             request_resid     <= 32'd0;
@@ -187,15 +196,19 @@ module sic_rls #(
                 snap_request <= 1'b0;
                 request_loaded   <= 1'b0;
                 request_stale    <= 1'b0;
+                request_swapped  <= 1'b0;
             end else if (raise) begin
                 snap_request <= 1'b1;
                 snap_target  <= window_next;
                 request_stale    <= 1'b0;
+                request_swapped  <= 1'b0;
             end else if (snap_request) begin
                 if (snap_match)
                     request_loaded <= 1'b1;
                 if (restart_seen)
                     request_stale <= 1'b1;
+                if (request_hit)
+                    request_swapped <= 1'b1;
             end
 
             if (!loaded_now)
@@ -259,7 +272,7 @@ module sic_rls #(
             update_age       <= request_age + 9'd1;
             update_has_resid <= request_has_resid | resid_request;
             update_resid     <= request_has_resid ? request_resid : resid_data;
-            update_drop      <= request_stale;
+            update_drop      <= request_stale | request_swapped | request_hit;
             update_lambda    <= forget_shift[2:0] - 3'd3;
             update_leak      <= leak_value;
         end else begin

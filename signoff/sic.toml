@@ -102,7 +102,7 @@ reason = "acknowledge from the clk_d4 half, held until the request falls"
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.held_address", "u_regs.held_write", "u_regs.held_data"]
-reason = "access held in the clk_fab half from the request until the acknowledge"
+reason = "access loaded in the clk_fab half at the edge that raises the request and held, with no reset, until the next request; after a bus reset the next request goes up only once the clk_d4 half has been reset"
 
 [[crossing]]
 scheme = "qualified"
