@@ -196,9 +196,16 @@ Reset sequence
    reset.
 3. Hold ``rst_n`` low for at least 16 further clk_core cycles, then release
    it. Release ``ahb_hresetn`` on a clk_fab edge as the bus requires.
-4. Apply ``sync_pulse`` again to number the streams and validate the sample
-   index. Until then receive samples pass unmodified, ``sched_ready`` is low
-   and transmit samples are dropped.
+4. Apply ``sync_pulse`` again, at least 16 clk_core cycles after ``rst_n``
+   rises, to number the streams and validate the sample index. Its restart
+   point then finds every domain out of reset, because the clk_d4 domain
+   leaves reset at the third clk_d4 edge after the release, or the fourth
+   where the first synchronizer stage resolves late, which is at most 16
+   clk_core cycles. A sooner pulse restarts only the domains already out of
+   reset, so the receive path and the scheduler can stay unnumbered, with
+   ``sched_ready`` low, until another pulse. Until the restart, receive
+   samples pass unmodified, ``sched_ready`` is low and transmit samples are
+   dropped.
 
 Power
 -----

@@ -6,9 +6,9 @@ takes the received samples and returns the residual on its east edge, and
 receives symbol boundaries from the scheduler on its north edge. These ports
 run on the divided clocks clk_d2 and clk_d4. Configuration and status are
 reached through an AHB-Lite slave on clk_fab. Figures that depend on the tap
-count are given for TAPS = 12, the value that ``CAPABILITY`` reports. The
-arithmetic of the kernel, the blend and the RLS update is defined in the
-specification.
+count are given for TAPS = 8, the value that the block is built with and
+that ``CAPABILITY`` reports. The arithmetic of the kernel, the blend and the
+RLS update is defined in the specification.
 
 Ports
 -----
@@ -239,6 +239,9 @@ queue, while one taken at the edge before and queued at this edge is.
      - either
      - high
 
+A swap, miss or restart at an edge frees its queue places, for
+``sched_ready`` and ``SCHED_STATUS[1:0]``, from the next edge.
+
 A message is checked in the cycle after it is taken and holds its place in
 the queue during that cycle. After a message is taken into a queue holding
 one entry, ``sched_ready`` is therefore low for one cycle even if the message
@@ -279,9 +282,9 @@ residual S is the first cancelled with it. At the same edge the classifier
 latches the statistics of the closing symbol and the RLS window of the new
 symbol opens. The updates in the window, and the estimate at which each
 coefficient change is applied, follow the schedule in the specification
-(RLS engine). In what follows, update u takes the regressor of estimate n_u
-and its change is applied at the start of estimate n_u + SPAN, where SPAN is
-160 at 12 taps.
+(RLS engine). In what follows, update u takes the regressor snapshot of
+estimate n_u and its change is applied at the start of estimate n_u + SPAN,
+where SPAN is 96 at 8 taps.
 
 If the shadow set is not ready when estimate S starts, the boundary is
 missed. The message is removed and counted in ``SWAP_MISSED``, and the active
@@ -319,7 +322,8 @@ completes.
    * - ``BANK`` reads, ``P_I`` and ``P_Q`` reads
      - 10 to 11
    * - ERROR answered by a unit
-     - one more than an OKAY to the same unit
+     - one more than an OKAY to a register of that unit other than ``BANK``,
+       ``P_I`` and ``P_Q``
 
 Some accesses wait longer. Each clk_d4 cycle of extra wait adds about 0.75
 clk_fab cycles.
@@ -333,9 +337,9 @@ clk_fab cycles.
   is at most one update plus one initialisation (TAPS * TAPS / 4 cycles).
 * A write to ``RLS_P_INIT`` waits while a P initialisation is requested or
   running.
-* A clk_d4 access whose address phase directly follows the completion of
-  another can take up to 2 more wait states, because its request waits until
-  the previous acknowledge has cleared.
+* A clk_d4 access whose address phase comes at, or one clk_fab cycle after,
+  the completion of another can take up to 2 more wait states, because its
+  request waits until the previous acknowledge has cleared.
 * The first clk_d4 access after ``ahb_hresetn`` takes longer (see Resets).
 
 A transfer gets an ERROR response, and is not made, in these cases:
@@ -419,7 +423,8 @@ are ignored on write.
      - SCHED_STATUS
      - RO
      - 0
-     - [1:0] queue level, [4] index valid, [31:16] current index i
+     - [1:0] queue level (queued messages, not one in its check cycle), [4]
+       index valid, [31:16] current index i
    * - 0x2004
      - SCHED_ACCEPTED
      - counter
@@ -631,14 +636,15 @@ Counters and status
      - statistics of the last latched symbol. ``STAT_MEAN`` is
        floor(sum / count), 0 for an empty symbol. The count stops at 65535,
        the sum takes only the samples counted, and each bin saturates at 65535.
+       The peak takes every sample.
    * - ``LAST_SWAP``
      - index S of the last swap
    * - ``RLS_STATUS``
-     - update running (from the regressor capture to the end of the update)
-       and P initialisation requested or running
+     - update running (from the start of the update, after any wait for a P
+       initialisation, to its end) and P initialisation requested or running
    * - ``RLS_MAX_CYCLES``
-     - longest update since ``rst_n``, in clk_d4 cycles from the capture of the
-       regressor to the end of the update
+     - longest update since ``rst_n``, in clk_d4 cycles from the start of the
+       update (after any wait for a P initialisation) to its end
 
 The change of update u is dropped, and counted when the update ends, in
 these cases:
@@ -646,7 +652,7 @@ these cases:
 * a swap at an estimate in (n_u, n_u + SPAN], or a restart, comes before the
   update ends,
 * the residual of receive sample n_u has not arrived by the end of the P pass,
-* the update ends more than SPAN - 8 clk_d4 cycles (152 at 12 taps) after its
+* the update ends more than SPAN - 8 clk_d4 cycles (88 at 8 taps) after its
   regressor snapshot.
 
 A residual from a sample that missed its estimate, or from any sample while
@@ -665,8 +671,9 @@ Requests on one resource
    * - Swap and coefficient change due at the same estimate start
      - The swap is made. The change is dropped and counted in
        ``RLS_DROPPED``, and the correction set is not changed.
-   * - Swap at an estimate in (n_u, n_u + SPAN] while update u runs or its
-       change waits
+   * - Swap at an estimate in (n_u, n_u + SPAN], at any stage of update u
+       (snapshot requested or taken, waiting for a P initialisation, starting,
+       running, or its change waiting)
      - The P update completes. The change is dropped and counted.
    * - Swap and a snapshot requested for an estimate at or after the swap
      - The request is cancelled, and no update starts or is counted.
@@ -727,7 +734,7 @@ Requests on one resource
        initialised, and no update starts before that ends.
    * - Update enable cleared and an update in progress
      - The update completes and its change is delivered. No further update
-       starts.
+       starts. Setting the enable again acts from the next swap.
    * - Two AHB transfers back to back (pipelined)
      - The address phase of the second is taken at the edge that completes
        the data phase of the first.
@@ -761,9 +768,10 @@ domain in reset ignores the restart. The restart acts as follows.
        uncounted. Sample 0 taken at E0 itself finds no estimate and is counted
        in ``RX_MISSED``.
    * - Scheduler
-     - The queue is emptied without counting, and a message taken before E0
-       is discarded (a message already queued stays counted in
-       ``SCHED_ACCEPTED``). A message taken at E0 is checked against index 0.
+     - The queue is emptied without counting, and a message already queued
+       stays counted in ``SCHED_ACCEPTED``. A message in its check cycle at E0
+       (taken at the edge before) is counted as its check decides, then
+       discarded. A message taken at E0 is checked against index 0.
    * - Blender
      - A claimed boundary and its preparation are cancelled.
    * - Classifier
@@ -775,10 +783,10 @@ domain in reset ignores the restart. The restart acts as follows.
        its P update, and its change is dropped and counted. A change waiting
        for its estimate is dropped and counted.
 
-An estimate start sampled at E0 belongs to the old numbering. A swap or
-coefficient change due at that start is still made, and a change made there
-is also counted in ``RLS_DROPPED``. The restart then closes the window of
-that swap.
+An estimate start sampled at E0 belongs to the old numbering and is not
+acted on, so no swap, coefficient change or regressor snapshot is made at it.
+A message due there goes with the emptied queue, uncounted, and a change due
+there is dropped and counted in ``RLS_DROPPED`` as a waiting change.
 
 The active, correction and stored sets, P, the table, the thresholds and the
 other configuration registers are left unchanged, and so are the counters
@@ -831,7 +839,7 @@ loads its phase. The reset sequence is in the integration notes.
      - the clk_fab half
 
 After the clk_d4 domain leaves reset, P is set to ``RLS_P_INIT`` times the
-identity, which takes TAPS * TAPS / 4 clk_d4 cycles (36 at 12 taps), and
+identity, which takes TAPS * TAPS / 4 clk_d4 cycles (16 at 8 taps), and
 ``RLS_STATUS[1]`` is high meanwhile. A commit answered OKAY has been written
 to the SRAMs, even when ``rst_n`` falls during the access.
 

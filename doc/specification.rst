@@ -143,7 +143,9 @@ their dividers to the same pulse.
   phase counter outright. The reset sequence applies one, so the divided
   clocks run with a known phase before reset ends. A pulse counts as in
   reset when the core domain is in reset at edge c, even where reset ends
-  on the next edge.
+  on the next edge. A pulse on the last edge of the core domain's reset
+  still restarts, at its E0, the domains that are out of reset by then, and
+  a pulse on an earlier edge of reset brings no restart.
 * Outside reset, a counter already in phase is left alone. A counter out of
   phase runs on to phase 0 and waits there until the reference phase
   reaches 0. A divided cycle then grows by up to three core cycles and never
@@ -155,7 +157,9 @@ their dividers to the same pulse.
 The restart point E0 is the first clk_d4 edge, at or after c + 4, at which
 the counter is in phase. In phase, E0 = c + 4. ``sic_clkgen`` raises
 ``restart`` for the one core cycle before E0, so every domain samples it at
-exactly one edge, E0. A restart is ignored by a domain in reset. A restart:
+exactly one edge, E0. A second pulse sampled before E0 - 1 of the first
+cancels the first pulse's restart, and one sampled at E0 - 1 does not. A
+restart is ignored by a domain in reset. A restart:
 
 * numbers transmit and receive samples afresh (below),
 * clears the basis delay line of the kernel,
@@ -167,11 +171,12 @@ exactly one edge, E0. A restart is ignored by a domain in reset. A restart:
 * leaves the active, correction and stored sets, the table and all
   configuration unchanged.
 
-An estimate start, swap or coefficient change sampled at E0 itself belongs
-to the old numbering and is not acted on. A receive sample captured at E0 is
-sample 0 and, having no estimate yet, counts as missed. A message taken at
-E0 is checked against index 0 with an empty queue, and a queued message
-discarded by the restart stays counted as accepted.
+An estimate start sampled at E0 itself belongs to the old numbering, and no
+swap, coefficient change or regressor snapshot is made at it. A receive
+sample captured at E0 is sample 0 and, having no estimate yet, counts as
+missed. A message taken at E0 is checked against index 0 with an empty
+queue, and a queued message discarded by the restart stays counted as
+accepted.
 
 In ``shift`` mode (``test_mode`` = 1) every divider gate passes every
 clk_core pulse, clk_fab is replaced by clk_core through ``sic_clock_mux``,
@@ -383,21 +388,21 @@ sample. At 8 taps a 576-sample window gets five updates and a 144-sample
 window one, whose change lands at S + 112. At 12 taps they get three and
 none.
 
-Update u takes the regressor of estimate n_u and the residual of receive
-sample n_u, updates P, and applies the coefficient change to the active and
-correction sets at the start of estimate n_u + SPAN. A swap at an estimate
-in (n_u, n_u + SPAN], a restart, or a residual that has not arrived by the
-end of the P update drops the coefficient change, which is counted. So does
-an update that would finish more than SPAN - 8 clk_d4 cycles after its
-regressor was captured, which keeps every change ahead of estimate
-n_u + SPAN. Only a residual from which
+Update u takes the regressor snapshot of estimate n_u, made when that
+estimate starts, and the residual of receive sample n_u, updates P, and
+applies the coefficient change to the active and correction sets at the
+start of estimate n_u + SPAN. A swap at an estimate in (n_u, n_u + SPAN], a
+restart, or a residual that has not arrived by the end of the P update drops
+the coefficient change, which is counted. So does an update that would
+finish more than SPAN - 8 clk_d4 cycles after its regressor snapshot, which
+keeps every change ahead of estimate n_u + SPAN. Only a residual from which
 its estimate was subtracted is used, so a receive sample that missed its
 estimate, or any sample while cancellation is disabled, also drops the
-change. P is always updated, because
-it does not depend on the coefficients. A swap ends the schedule of the
-previous boundary, so none of its updates at or after the swap starts. An
-update is not started either when the previous one started fewer than SPAN
-estimates before it. With updates disabled in
+change. P is always updated, because it does not depend on the
+coefficients. A swap ends the schedule of the previous boundary, so none of
+its updates at or after the swap starts. An update is not started either
+when the previous one started fewer than SPAN estimates before it. The
+spacing does not reach across a restart. With updates disabled in
 ``RLS_CONTROL`` no update starts.
 
 The engine has four complex multiply-accumulate units. Each multiplies a
@@ -423,7 +428,9 @@ forgetting shift and lambda = 1 - 2^-L:
    active[t]     = sat(active[t] + d[t], 16)
    correction[t] = sat(correction[t] + d[t], 16)
 
-``round`` of a complex value rounds each component.
+``round`` of a complex value rounds each component. L and D are set from
+``RLS_CONTROL`` and ``RLS_P_INIT`` as they stand when the update starts, so
+a write to either during an update acts from the next one.
 
 The last step lets P leak toward P_INIT times the identity instead of
 dividing it by lambda. Plain division by lambda winds P up in the weakly
@@ -443,10 +450,12 @@ saturate, and they saturate as the formulas above state. The testbench case
 update on a full-scale regressor.
 
 P is set to P_INIT times the identity after reset and on a restart command
-(``RLS_CONTROL``), which takes TAPS * TAPS / 4 clk_d4 cycles. No update
-starts before that finishes. The longest update, in clk_d4 cycles from the
-capture of the regressor to the last P write with the coefficient change
-ready, is kept in ``RLS_MAX_CYCLES``; it must be at most 200 * TAPS^2 / 144.
+(``RLS_CONTROL``), which takes TAPS * TAPS / 4 clk_d4 cycles. An update
+that falls due while a P initialisation is requested or running starts when
+the initialisation ends. The longest update, in clk_d4 cycles from the start
+of the update (after any wait for a P initialisation) to its end, the last P
+write with the coefficient change ready, is kept in ``RLS_MAX_CYCLES``. It
+must be at most 200 * TAPS^2 / 144.
 
 Control port and registers
 --------------------------
@@ -465,9 +474,15 @@ Resets
 
 ``rst_n`` is asynchronous and enters clk_core, clk_d2 and clk_d4 through
 two-flop reset synchronizers. Every functional flip-flop has a synchronous
-reset. ``ahb_hresetn`` is the AHB bus reset: the slave uses it directly, and
-a synchronized copy resets the clk_d4 half of the handshake, so both halves
-restart together. The interface document states what each reset alone does.
+reset, except the sync, phase and divider enable registers of
+``sic_clkgen``, the reset synchronizers, and the held address, write flag and
+data of the clk_fab to clk_d4 handshake. ``ahb_hresetn`` is the AHB bus
+reset: the slave uses it directly, and a synchronized copy resets the clk_d4
+half of the handshake, so both halves restart together. The held registers
+are loaded only at the clk_fab edge that raises a request, because a request
+that the bus reset withdraws can still be taken by the clk_d4 half for up to
+two clk_d4 edges and must find its access. The interface document states
+what each reset alone does.
 
 Configuration bus
 -----------------
