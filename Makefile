@@ -20,7 +20,7 @@ OPENROAD := openroad -no_splash -exit
 STAGES := floorplan global-place place cts hold route eco finish
 
 .PHONY: all synth units floorplan global-place place cts hold route finish eco views signoff early \
-        check-floorplan layout-checks bumps ci bench model-test phase-sim xprop-sim scan-sim clock-report netlist record views-readback phase-table crossing-report pins pictures clean $(addprefix redo-,$(STAGES))
+        check-floorplan layout-checks bumps ci bench model-test phase-sim xprop-sim regs-reset-sim scan-sim clock-report netlist record views-readback phase-table crossing-report pins pictures clean $(addprefix redo-,$(STAGES))
 
 all: finish
 
@@ -234,6 +234,9 @@ phase-sim:
 xprop-sim:
 	scripts/xprop_sim.sh build/sim/xprop
 
+regs-reset-sim:
+	scripts/regs_reset_sim.sh build/sim/regs_reset
+
 # doc/phase_simulation.rst and runs/phase_simulation.txt from the phase simulation
 phase-table:
 	scripts/phase_sim.sh build/sim/phase
@@ -267,6 +270,7 @@ timed = @start=$$(date +%s); $(2); status=$$?; echo "ci: $(1) took $$(( $$(date 
 ci:
 	$(call timed,bench,signoff run $(CONFIG) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out build/signoff-ci -j 8)
 	$(call timed,model,$(MAKE) model-test)
+	$(call timed,regs reset,$(MAKE) regs-reset-sim)
 	$(call timed,synthesis,$(MAKE) synth)
 	$(call timed,floorplan,$(MAKE) floorplan)
 	$(call timed,global placement,$(MAKE) global-place)
@@ -279,7 +283,7 @@ ci:
 # committed record in runs/signoff.csv. each check's output is printed after
 # all have ended.
 SIGNOFF_RUN = signoff run $(CONFIG) -j 8
-SIGNOFF_CHECKS := check-floorplan phase-sim xprop-sim scan-sim clock-report views-readback
+SIGNOFF_CHECKS := check-floorplan phase-sim xprop-sim regs-reset-sim scan-sim clock-report views-readback
 signoff: finish views
 	status=0; \
 	rm -f $(LOGS)/9_*.rc; \
