@@ -667,6 +667,8 @@ module sic_tb;
         begin
             if (name == "swap_p")
                 follow_on = "rls_overflow";
+            else if (name == "rls_overflow")
+                follow_on = "swap_snap";
             else
                 follow_on = 0;
         end

@@ -23,10 +23,16 @@ RATE_MODULUS = 53125
 RX_LATENCY = 2
 INDEX_MODULUS = 1 << 16
 UPDATE_LIMIT = 200 * TAPS * TAPS // 144
+P_INIT_CYCLES = TAPS * TAPS // 4
 
 # clk_d4 cycles allowed for one bus access when timed operations are planned
 ACCESS_D4 = 24
 ACCESS_FAB = 4
+
+# clk_d4 edges after its planned cycle at which a control-port write reaches
+# its unit: two clk_fab edges to raise the request, the two-flop synchronizer,
+# then the decode and access stages of the configuration bus
+WRITE_REACH = (6, 10)
 
 # script operations and flags as tb/sic_tb.v reads them
 OP_END, OP_WRITE, OP_READ, OP_MASK, OP_RSTN, OP_SYNC, OP_STREAMS, OP_ABORT = range(8)
@@ -185,6 +191,9 @@ class Case:
         self.true = None
         self.alternative = None
         self.loose = {}
+        self.planned = -1
+        self.p_restarts = {}
+        self.checks = []
 
     # script
 
@@ -194,6 +203,7 @@ class Case:
                 raise Ambiguous("%s: operation %d planned for cycle %d, after the script reaches %d"
                                 % (self.name, len(self.ops), when, self.clock))
             self.clock = when
+            self.planned = when
         entry = [code, flags, epoch, when, a, b, c, expect, self.clock]
         self.ops.append(entry)
         return entry
@@ -209,7 +219,7 @@ class Case:
         self.op(OP_WRITE, flags, when, address, data & 0xFFFFFFFF, 2 if size is None else size)
         self.spend(address)
         if not error:
-            self.track(address, data)
+            self.track(address, data, when if on_time else None)
 
     def read(self, address, expect=None, when=None, mask=None, error=False, either=False,
              epoch=0, bounds=None, extra=0, size=None, on_time=False):
@@ -266,7 +276,7 @@ class Case:
         when = self.clock if self.clock is not None else -1
         return lambda case, a=address, t=when: case.dynamic(a, t)
 
-    def track(self, address, data):
+    def track(self, address, data, planned=None):
         view = self.view
         when = self.clock if self.clock is not None else -1
         if address == RX_CONTROL:
@@ -294,6 +304,7 @@ class Case:
             self.change(when, lambda cfg, e=bool(data & 1), l=(data >> 4) & 0xF:
                         (setattr(cfg, "rls_enable", e), setattr(cfg, "forgetting_shift", l)))
             if data & 0x100:
+                self.p_restarts[len(self.changes)] = (planned, self.planned)
                 self.change(when, None, "restart_p")
         elif address == RLS_P_INIT:
             # the register reads back the written word; the model takes it
@@ -679,6 +690,7 @@ class Case:
         timeline[0][1].era = era
         fifo_counts = {RX_DROPPED: 0, RX_STALE: 0}
         results = []
+        skipped = set()
         for n, e0 in enumerate(restarts):
             for when in reset_edges:
                 if timeline[-1][0] < when < e0:
@@ -693,7 +705,10 @@ class Case:
                     timeline.append((when, State(canceller, None, 0, 0)))
                     timeline[-1][1].era = era
             while applied < len(changes) and changes[applied][0] < e0:
-                _, _, action, method = changes[applied]
+                _, sequence, action, method = changes[applied]
+                if sequence in skipped:
+                    applied += 1
+                    continue
                 if action is not None:
                     action(canceller.config)
                 if method is not None:
@@ -710,7 +725,13 @@ class Case:
             missing, timed, dropped, stale, leftover = self.fifo(n)
             taken = [msg for msg in self.messages if msg.get("taken") and msg["epoch"] == n]
             boundaries = [model.Boundary(msg["index"], msg["amp"], msg["window"], msg["arrival"]) for msg in taken]
+            p_start = [list(row) for row in canceller.p]
             result = canceller.run(tx, rx, boundaries, missing)
+            following = restarts[n + 1] if n + 1 < len(restarts) else None
+            for written, sequence, _, method in changes:
+                if method == "restart_p" and e0 <= written and (following is None or written < following):
+                    if self.restart_inside(n, sequence, result.trace.updates, p_start, canceller.config.p_init):
+                        skipped.add(sequence)
             for msg, record in zip(taken, result.trace.messages):
                 queued = record.outcome in ("swapped", "missed", "queued")
                 if queued != msg["queued"]:
@@ -745,6 +766,28 @@ class Case:
         self.variant_results = getattr(self, "variant_results", {})
         self.variant_results[variant] = results
         return results
+
+    def restart_inside(self, n, sequence, updates, p_start, p_init):
+        """Whether a P restart written in epoch n is left out at the next restart point."""
+        planned, floor = self.p_restarts[sequence]
+        starts = [self.start_range(n, u.index) for u in updates]
+
+        # after every capture of the epoch the model may take it at the next
+        # restart point, because the engine ends an update before it
+        # initialises P. A capture can wait for a P read, an initialisation
+        # and the update before it
+        if all(floor + WRITE_REACH[0] > high + 2 + P_INIT_CYCLES + UPDATE_LIMIT for _, high in starts):
+            return False
+
+        # while P is certainly still at P_INIT the restart changes nothing, and
+        # it must not be taken later. The engine sees a snapshot one clk_d4
+        # edge after its estimate starts
+        if planned is not None:
+            identity = model.p_identity(TAPS, p_init)
+            held = [p_start] + [u.step.p for u, (low, _) in zip(updates, starts) if low + 1 <= planned + WRITE_REACH[1]]
+            if all(p == identity for p in held):
+                return True
+        raise Ambiguous("%s: P restart in epoch %d may meet an update" % (self.name, n))
 
     def state_at(self, when, variant=0):
         state = self.timelines[variant][0][1]
@@ -834,6 +877,8 @@ class Case:
 
     def generate(self):
         self.solve()
+        for check in self.checks:
+            check(self)
         directory = os.path.join(ROOT, "tests", "cases", self.name)
         os.makedirs(directory, exist_ok=True)
         fill = self.fill or (0, 0, 0, 0)
@@ -1326,6 +1371,56 @@ def run_swap_p():
     return case
 
 
+def run_swap_snap():
+    cycles = 1400
+    case = Case("swap_snap", 24, cycles)
+    common_setup(case, 24)
+    case.streams()
+
+    # the second update of a window waits for a P initialisation requested
+    # just before its snapshot, and the next swap comes during that wait.
+    # The first update takes a zero regressor, which leaves P at P_INIT, so
+    # the initialisation does not change P
+    e0 = case.sync(10)
+    case.traffic(e0, e0 + 450)
+    boundary = 150
+    zero = boundary + model.UPDATE_OFFSET
+    waiting = zero + SPAN
+    case.message(e0 + 20, boundary, 0, 208)
+    case.message(e0 + 30, waiting + 5, 1, 144)
+    tx_start = 2 * e0 - 1
+    for delay in range(3):
+        case.tx_spikes[tx_start + 2 * zero + 1 - delay] = (0, 0)
+
+    # at full rate estimate k starts in cycle e0 + k + 1 at the earliest
+    case.write(RLS_CONTROL, 0x161, when=e0 + waiting + 1 - WRITE_REACH[1], on_time=True)
+    case.read(RLS_CONTROL)
+    case.read(RLS_UPDATES, when=e0 + 470)
+    case.read(RLS_DROPPED)
+
+    # updates at 96 and 192 after the swap at 80, and the next swap one
+    # estimate after the snapshot of 192
+    e1 = case.sync(e0 + 550)
+    case.traffic(e1, e1 + 500)
+    case.message(e1 + 4, 80, 0, 208)
+    case.message(e1 + 6, 193, 1, 144)
+    case.read_status(when=e1 + 520, p=True)
+    case.end(case.clock + 4)
+
+    def check(case):
+        plans = ([(zero, "applied"), (waiting, "dropped")], [(96, "applied"), (192, "dropped")])
+        for n, plan in enumerate(plans):
+            updates = [(u.index, u.outcome) for u in case.epochs[n]["result"].trace.updates]
+            if updates != plan:
+                raise Ambiguous("%s: epoch %d makes updates %s" % (case.name, n, updates))
+            for u in case.epochs[n]["result"].trace.updates:
+                if u.outcome == "dropped" and u.change in (None, model.zero_set(TAPS)):
+                    raise Ambiguous("%s: the update of %d has no change to drop" % (case.name, u.index))
+
+    case.checks.append(check)
+    return case
+
+
 def run_underflow():
     cycles = 2600
     case = Case("underflow", 20, cycles)
@@ -1463,6 +1558,7 @@ RUNS = {
     "collide": run_collide,
     "window144": run_window,
     "swap_p": run_swap_p,
+    "swap_snap": run_swap_snap,
     "underflow": run_underflow,
     "wrap": run_wrap,
     "test_mode": run_test_mode,
