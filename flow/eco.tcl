@@ -875,8 +875,11 @@ switch $eco_step {
         # over at SS, and after round C's 15 others
         set fraction [eco_env ECO_SLEW_FRACTION 1.0]
         if {$fraction < 1.0} { set_max_transition [expr {$fraction * 320.0}] [current_design] }
+        # the worst pins are listed by slack and the violated ones taken,
+        # because -violators lists no capacitance violator in this version of
+        # the timer although the check of the same pin reports one
         proc eco_violators {} {
-            tee -variable report -quiet {report_check_types -max_slew -max_capacitance -violators}
+            tee -variable report -quiet {report_check_types -max_slew -max_capacitance -max_count 1000}
             set found {}
             foreach line [split $report \n] {
                 if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit value slack]} {
