@@ -264,7 +264,19 @@ switch $eco_step {
                 lappend sinks [concat [eco_iterm_xy $iterm] [list [eco_iterm_name $iterm]]]
             }
             set count [expr {min([llength $sinks], $slew >= $eco_split_ps ? 3 : 2)}]
-            if {$count < 2} { puts "clock ECO: $name has one sink, left"; continue }
+            # a delay cell of the leaf evening stands at its second-stage
+            # cell and drives a register of a one-register leaf across the
+            # wire (61 to 120 ps at TT after the route), so it is moved
+            # beside that register and the stronger cell drives the wire.
+            # another driver of one sink is left
+            if {$count < 2 && ![string match HB* [$master getName]]} { puts "clock ECO: $name has one sink, left"; continue }
+            if {$count < 2} {
+                lassign [lindex $sinks 0] x y pin
+                puts [format "clock ECO: %s at %.1f ps has one sink, driver %s moved beside %s" $name $slew [[$driver getInst] getName] $pin]
+                puts $out [format "# %s at %.1f ps, one sink" $name $slew]
+                puts $out [list eco_split [[$driver getInst] getName] [list [list [format %.3f [eco_um $x]] [format %.3f [eco_um $y]] {}]]]
+                continue
+            }
             set xs [lmap s $sinks {lindex $s 0}]
             set ys [lmap s $sinks {lindex $s 1}]
             set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
