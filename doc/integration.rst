@@ -37,8 +37,9 @@ The insertion delays are targets that match the neighbouring blocks, not
 upper limits. Every register on a port path must lie at SS within 40 ps
 below its clock's target, and no register above it (specification, Clock
 structure). A port register that clocks early against a neighbour moves
-the hold and setup margins of the paths between the blocks. The release
-database does not meet this, as the next sections show.
+the hold and setup margins of the paths between the blocks. The database
+of the run from the RTL mends does not meet this, as the next sections
+show.
 
 ``sync_pulse`` is sampled on clk_core with an input delay of 380 ps. If c is
 the clk_core edge that samples it high, clk_d2 rises on clk_core edges
@@ -59,8 +60,8 @@ Clock insertion as built
 
 The insertion delay is measured from the clock's source port, the
 ``clk_core`` pin for the divided clocks, to the clock pins of the registers
-and memories. The figures are from the clock report on the release
-database (runs/clock_report_release.txt), in ps.
+and memories. The figures are from the clock report on the database of the
+run from the RTL mends (runs/clock_report_mends.txt), in ps.
 
 .. list-table::
    :header-rows: 1
@@ -74,32 +75,32 @@ database (runs/clock_report_release.txt), in ps.
    * - clk_core
      - registers
      - 2,379
-     - 265.0 / 286.5 / 307.4
-     - 172.3 / 190.8 / 205.4
+     - 273.6 / 296.0 / 312.4
+     - 184.3 / 198.0 / 209.8
      - 350
    * - clk_d2
      - registers
      - 38
-     - 260.8 / 281.6 / 290.9
-     - 174.2 / 186.5 / 191.1
+     - 279.9 / 296.7 / 304.1
+     - 189.3 / 197.2 / 201.0
      - 420
    * - clk_d4
      - registers
-     - 8,071
-     - 267.5 / 294.1 / 327.7
-     - 177.9 / 194.5 / 215.8
+     - 8,072
+     - 257.8 / 299.6 / 329.5
+     - 169.0 / 199.2 / 225.1
      - 420
    * - clk_d4
      - memories
      - 6
-     - 260.2 / 289.3 / 310.6
-     - 174.8 / 196.7 / 217.0
+     - 273.8 / 308.6 / 335.5
+     - 189.8 / 208.2 / 232.5
      - 420
    * - clk_fab
      - registers
-     - 94
-     - 331.5 / 333.6 / 335.4
-     - 183.4 / 185.6 / 187.4
+     - 108
+     - 336.2 / 337.6 / 339.6
+     - 185.5 / 186.7 / 188.7
      - 350
 
 Every clock meets its insertion target. Every clk_d2 and clk_d4 register
@@ -110,8 +111,8 @@ registers lie within their band.
 Insertion at the port registers
 -------------------------------
 
-The figures are from the clock report on the release database
-(runs/clock_report_release.txt, section e), in ps. Only
+The figures are from the clock report on the database of the run from the
+RTL mends (runs/clock_report_mends.txt, section e), in ps. Only
 the control port lies in its band; the others miss it (runs/port_bands.rst),
 so a neighbour built to the targets clocks its side of them later than this
 block does.
@@ -129,38 +130,38 @@ block does.
      - ``sync_pulse``
      - clk_core
      - 310 to 350
-     - 286.9 / 295.7 / 305.1
-     - 190.2 / 196.6 / 203.0
+     - 295.4 / 303.9 / 312.4
+     - 194.9 / 201.6 / 208.8
    * - Transmit reference
      - ``tx_data``, ``tx_valid``
      - clk_d2
      - 380 to 420
-     - 260.8 / 282.9 / 290.9
-     - 174.2 / 186.9 / 191.1
+     - 295.7 / 298.1 / 304.1
+     - 196.7 / 197.9 / 201.0
    * - Receive
      - ``rx_data``, ``rx_valid``
      - clk_d4
      - 380 to 420
-     - 318.5 / 323.6 / 325.0
-     - 209.0 / 213.1 / 214.2
+     - 306.8 / 313.6 / 321.6
+     - 202.9 / 208.0 / 214.1
    * - Residual
      - ``res_data``, ``res_valid``
      - clk_d4
      - 380 to 420
-     - 298.9 / 315.9 / 324.4
-     - 195.7 / 207.7 / 213.5
+     - 307.6 / 315.1 / 321.7
+     - 202.9 / 209.1 / 214.1
    * - Scheduler
      - ``sched_data``, ``sched_valid``, ``sched_ready``
      - clk_d4
      - 380 to 420
-     - 277.8 / 280.6 / 288.7
-     - 183.7 / 186.1 / 192.0
+     - 283.6 / 285.9 / 303.1
+     - 189.6 / 190.9 / 198.8
    * - Control
      - ``ahb_*``
      - clk_fab
      - 310 to 350
-     - 331.5 / 333.6 / 335.4
-     - 183.4 / 185.6 / 187.4
+     - 336.2 / 337.6 / 339.6
+     - 185.5 / 186.7 / 188.7
 
 Pins
 ----

@@ -508,8 +508,8 @@ rounded up to whole sites (0.054 um) and rows (0.27 um). The die adds a
 margin of 2.16 um, eight rows, on every side. The outline was frozen at RTL
 freeze from the synthesis of commit ff2eaa7, and the floorplan stage keeps
 it (4,327 sites by 541 rows) whatever a later synthesis gives, so the
-starting utilization follows the synthesis (54.4% for the 111,913 cells of
-the release run). The figures below are from the floorplan stage, the
+starting utilization follows the synthesis (54.5% for the 112,168 cells of
+the run from the RTL mends). The figures below are from the floorplan stage, the
 floorplan check and the sign-off of the signed-off database of commit
 ff2eaa7.
 
@@ -1025,9 +1025,9 @@ As built
 This table holds the figures of the clock tree as built, each marked with
 its run. "Signed off" is the clock report on the signed-off database of
 commit ff2eaa7, every register pair examined
-(runs/clock_report_signed_off.txt). "Release" is the clock report on the
-release database, the clean run of the final flow
-(runs/clock_report_release.txt). "Trunk ECO" is the database of ff2eaa7 with
+(runs/clock_report_signed_off.txt). "Present" is the clock report on the
+database that ``make`` builds at this commit, the run from the RTL mends
+(runs/clock_report_mends.txt). "Trunk ECO" is the database of ff2eaa7 with
 the trunk and H-tree on M6 and M7 and two trunk stages (runs/clock_trunk.rst).
 "Fourth route" is the
 clk_core path of register ``est_index[0]`` on the fourth route of the
@@ -1124,60 +1124,60 @@ credit, setup side / hold side, in ps. The insertion delays per clock at SS and 
      - band
      - Signed off
    * - clk_core insertion, max (mean)
-     - 307.4 (286.5)
-     - 205.4 (190.8)
+     - 312.4 (296.0)
+     - 209.8 (198.0)
      - 350
-     - Release
+     - Present
    * - Skew within clk_core
-     - -80.1 / 51.4
-     - -55.7 / 34.1
+     - -64.7 / 51.8
+     - -42.0 / 34.3
      - 80
-     - Release
+     - Present
    * - Skew within clk_d2
-     - -28.4 / 33.6
-     - -16.9 / 18.3
+     - -23.5 / 30.8
+     - -12.1 / 15.8
      - 80
-     - Release
+     - Present
    * - Skew within clk_d4
-     - -88.8 / 96.2
-     - -57.1 / 58.8
+     - -97.7 / 103.1
+     - -67.5 / 66.8
      - 80
-     - Release
+     - Present
    * - Skew within clk_fab
-     - -7.2 / 7.2
-     - -5.8 / 5.4
+     - -7.8 / 6.6
+     - -5.9 / 4.9
      - 80
-     - Release
+     - Present
    * - Crossing clk_d2 to clk_core (credit)
-     - 40.6 (24.6)
-     - 25.5 (15.8)
+     - 32.5 (26.6)
+     - 23.2 (16.8)
      - 80
-     - Release
+     - Present
    * - Crossing clk_core to clk_d2 (credit)
-     - -40.9 (24.6)
-     - -25.8 (15.8)
+     - -33.7 (26.6)
+     - -24.1 (16.8)
      - 80
-     - Release
+     - Present
    * - Crossing clk_core to clk_d4 (credit)
-     - 91.0 (15.6)
-     - 60.2 (10.1)
+     - 67.8 (19.2)
+     - 43.9 (12.6)
      - 80
-     - Release
+     - Present
    * - Crossing clk_d4 to clk_core (credit)
-     - -66.7 (15.6)
-     - -42.2 (10.1)
+     - -55.3 (19.1)
+     - -42.0 (12.5)
      - 80
-     - Release
+     - Present
    * - Port registers in their band
-     - ahb_ only; tx_, rx_, res_, sched_ and sync_pulse below
-     - 
+     - ahb_ only; tx_, rx_, res_, sched_ below, sync_pulse 7 of 10 below
+     -
      - band
-     - Release
+     - Present
 
 Every crossing figure of the signed-off database meets its limit; clk_core
-insertion, skew within clk_d4 and the port bands miss. The release database
-meets clk_core insertion and misses skew within clk_core and clk_d4, the
-clk_core to clk_d4 crossing and the port bands. On the fourth route the
+insertion, skew within clk_d4 and the port bands miss. The present database
+meets clk_core insertion, skew within clk_core and every crossing, and
+misses skew within clk_d4 and the port bands. On the fourth route the
 clk_core trunk and H-tree took 201 ps, where the plan gives them 170 ps.
 
 Timing budgets

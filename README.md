@@ -18,28 +18,37 @@ acceptance results are beside it in `doc/`.
 
 ## Status
 
-**Release 1.0 (tag `v1.0`), not signed off.** The release database is the clean
-`make signoff` of the final flow (runs/clean_run_final.rst): a fresh clone
-with an empty build folder, carried from synthesis to the hand-off views
-and run to the end with the flow of commit db3cb2d, whose flow files the
-release commit keeps. `make signoff` at commit 2bbf1d1, which compares
-with the record that `make record` wrote from the same database, gives
-**SIGNOFF OPEN**: 28 checks pass, the record among them, and the die-area
-goal is open. The die is 36,040.3 um2 against the outline frozen at
-35,790 um2, because the floorplan sized the core from this run's synthesis
-(111,913 cells) rather than keeping the frozen outline. The project's own
-checks pass on the same database (floorplan check, phase simulation, four-state reset simulation,
-scan shift through all eight chains, read-back of the views), except the
-clock report, which misses skew within clk_core and clk_d4, the clk_core to
-clk_d4 crossing and the port-register bands. Each miss stands in
-`signoff/pending`.
+**Not signed off yet at this commit; see the verdict below.** Release 1.0
+(tag `v1.0`) had two RTL faults: a swap after an update's snapshot could
+keep the update's coefficient change, and a bus reset while the clk_d4 half
+picked up a write could store a different write. Both are mended, each with
+a test that fails on the release's RTL, and the layout was made again from
+synthesis (runs/rtl_mends_run.rst). Its first run failed sign-off's
+capacitance and clock-pin slew checks; the ECO loop now finds capacitance
+violators that the timer's violator listing omitted, and moves a leaf delay
+cell beside the one register that it drives. The second run's database is
+what `make` builds from a clean checkout of commit 587c812 or later.
 
-The release run met clk_core insertion (307.4 ps against 350), which no
-earlier run of the flow did. An earlier database, built over several
-sessions with the clk_core trunk moved to M6 and M7 as an ECO (the trunk
-ECO database, runs/clock_trunk.rst), had SIGNOFF PASS under the limits of
-its day, with clk_d4 skew and the port bands missed; it cannot be rebuilt
-by `make`, so it is not the release.
+Sign-off of that database has not yet run to its end: `make record` passed
+every check through routing (electrical, clocks, slack, IR, power, LVS) and
+was cut off, with its build folder, before the equivalence, DRC, mutants,
+gate-level simulation and goals checks ended. The run is being repeated
+from a clean checkout (runs/rtl_mends_run.rst).
+
+The project's own checks pass on that database (floorplan check, phase
+simulation, four-state reset simulation, bus-reset simulation, scan shift
+through all eight chains, read-back of the views), except the clock report,
+which misses skew within clk_d4 and the port-register bands. Each miss
+stands in `signoff/pending`. clk_core insertion, skew within clk_core and
+every crossing are met, and the die is the frozen outline.
+
+An earlier database, built over several sessions with the clk_core trunk
+moved to M6 and M7 as an ECO (the trunk ECO database, runs/clock_trunk.rst),
+had SIGNOFF PASS under the limits of its day. It cannot be rebuilt by
+`make`. Its ECO script, runs/clock_trunk_eco.tcl, is kept outside the build
+and CI; it runs at commit 99a7892 on the last ECO database of commit ff2eaa7
+(`5_9_eco.odb`, named by `TRUNK_FROM`), and its result was signed off with
+the configuration of commit 63a62fe.
 
 ## Targets and measured results
 
@@ -82,11 +91,11 @@ machine's `signoff` command, which the project needs; only its
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the model's tests, synthesis to global placement, the early constraint checks and the floorplan check |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the model's tests, the bus-reset simulation, synthesis to global placement, the early constraint checks and the floorplan check |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `hold`, `route`, `eco`, `finish` | one flow stage each, saving a database under `build/sic/`; `eco` is the ECO loop (`ECO_ROUNDS`, default 4) |
 | `make signoff` | every stage to GDS and the views, then `signoff run signoff/sic.toml` (compared with the record in `runs/signoff.csv`) and the project's own checks side by side, each with its log in `build/sic/logs/9_*.log` |
 | `make record` | rewrites the record from the built database; run only after a result changes on purpose |
-| `make bench`, `make phase-sim`, `make xprop-sim` | the testbench, the divided-clock phase simulation and the four-state reset simulation |
+| `make bench`, `make phase-sim`, `make xprop-sim`, `make regs-reset-sim` | the testbench, the divided-clock phase simulation, the four-state reset simulation and the bus-reset simulation of the control slave (a write in flight against `ahb_hresetn`, each held bit with its own delay into the clk_d4 half) |
 | `make scan-sim`, `make clock-report` | scan shift through every chain and the clock report on the final database |
 | `make views`, `make views-readback` | hand-off views with their manifest, and a read-back of them in fresh sessions |
 | `make crossing-report`, `make phase-table`, `make pins` | the generated documents doc/crossing_skew.rst, doc/phase_simulation.rst and doc/pins.rst |
@@ -97,32 +106,44 @@ machine's `signoff` command, which the project needs; only its
 
 The specification and the bit-exact model in `model/` came first. The
 testbench `tb/sic_tb.v` checks every residual, handshake, AHB answer and
-counter of its twelve runs against values that the model gives. Sign-off's
-design, bench, coverage (97.9% of lines, 95.1% of branches) and mutants
-checks pass (27 of 30 caught and 20 of 20 in control logic; the three
-survivors were shown by reasoning and a side-by-side simulation to change
-no port). The phase simulation, the four-state reset simulation, the scan
-shift simulation and the floorplan check are the project's own scripts.
+counter of its twelve runs against values that the model gives; the run
+`swap_p` plays the cases `rls_overflow` and `swap_snap` after its own.
+Sign-off's design, bench, coverage (99.1% of lines, 97.7% of branches) and
+mutants checks pass (27 of 30 caught and 20 of 20 in control logic). The
+three survivors are a reset condition in `sic_basis`, the reset term of
+`u_tx_in.sample_odd` and the first stage of the clk_d2 reset synchronizer,
+in files that the mends did not touch. For the RTL of release 1.0 three
+survivors were shown by reasoning and a side-by-side simulation to change no
+port; that study was not repeated for these three. The phase simulation, the four-state reset simulation, the bus-reset
+simulation, the scan shift simulation and the floorplan check are the
+project's own scripts.
+
+The case `swap_snap` and the bus-reset simulation were made for two faults
+that the RTL of release 1.0 had, and each fails on that RTL: a swap after
+an update's snapshot, while the update waited for a P initialisation or in
+the cycle of its start, kept the update's change, and a bus reset during the
+clk_d4 half's pickup of a write could store a different write (107 corrupt
+stores in 28,512 trials).
 
 ## Open items
 
 Each stands in `signoff/pending` with its figure and cause:
 
-- The die area goal: the release run's core is 0.7% larger than the
-  outline frozen at 237.98 x 150.39 um, because the floorplan sized it from
-  that run's synthesis. The floorplan now keeps the frozen outline (54.4%
-  at the start with the release run's netlist, floorplan stage only); no
-  run from that fix to sign-off has been made.
-- Skew within clk_core (-80.1 ps) and clk_d4 (-88.8 / 96.2 ps) at SS. Two
-  attempts on earlier databases missed within clk_d4: a leaf evening on
-  extracted wires (-107.4 ps, runs/eco_loop.rst) and splitting the late
-  divider gates (-87.5 / 92.3 ps, runs/skew_split.rst). The best figure is
-  -82.7 / 84.5 ps on the trunk ECO database.
-- The clk_core to clk_d4 crossing at SS, 91.0 ps after credit (67.1 on the
-  trunk ECO database). No attempt on the release database yet.
-- Port-register insertion bands: two attempts missed (runs/port_bands.rst).
-  A fix needs a reset flop of their own for the port registers and a clk_d2
-  retiming stage before the transmit crossing, both RTL changes.
+- Skew within clk_d4 at SS, -97.7 / 103.1 ps after credit against 80, on
+  the present database (runs/clock_report_mends.txt). Both worst pairs end
+  at `u_rls.acc_lanes[83]`, the one register of a leaf whose delay cell the
+  ECO's clock step moved beside it to mend its clock-pin slew, which made it
+  15.7 ps earlier; the first run of the same netlist, before that move, gave
+  -86.7 / 86.0 ps (runs/rtl_mends_run.rst). A longer delay cell after the
+  move has not been tried. Two attempts on earlier databases missed: a leaf
+  evening on extracted wires (-107.4 ps, runs/eco_loop.rst) and splitting
+  the late divider gates (-87.5 / 92.3 ps, runs/skew_split.rst). The best
+  figure is -82.7 / 84.5 ps on the trunk ECO database.
+- Port-register insertion bands: tx_, rx_, res_ and sched_ lie below their
+  band of 380 to 420 ps and 7 of the 10 sync_pulse registers below 310 ps.
+  Two attempts missed (runs/port_bands.rst). A fix needs a reset flop of
+  their own for the port registers and a clk_d2 retiming stage before the
+  transmit crossing, both RTL changes.
 
 Known weaknesses of the flow:
 - An ECO route of its touched nets can stop on a pin without an access
@@ -130,10 +151,10 @@ Known weaknesses of the flow:
   access point is not known. A second detailed route in the same session
   kept the stopped route's violations, so each try now runs in a session
   of its own with the named nets routed anew (runs/clean_run_final.rst):
-  in the release run the second try routed clean.
+  in the run from the RTL mends the second try of round 1 routed clean.
 - The ECO loop's band and leaves steps are off, since both made the clock
-  figures worse once routed. In the release run the loop ran three rounds
-  with changes and ended on a fourth that needed none.
+  figures worse once routed. In the run from the RTL mends the loop ran
+  three rounds with changes and ended on a fourth that needed none.
 - The IR drop of 1.98% leaves little of the 2% limit, and the macro powers
   behind it are estimates from the statement of work.
 
