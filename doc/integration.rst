@@ -297,6 +297,6 @@ SS, so the files read without the sign-off command's ``sdc.tcl``. At FF the
 budget then counts from that register's FF arrival, where sign-off picks the
 register nearest the FF mean; the difference between the two has not been
 measured. Read back with the hand-off netlist and SPEF, the SDCs of the
-release database gave the slacks that sign-off gives for it: func setup
-+10.3 ps and hold +32.5 ps at SS, shift hold +12.0 ps at FF (the release
-run's read-back; the method is in runs/views_readback.rst).
+database of the run from the RTL mends gave func setup +10.3 ps and hold
++32.2 ps at SS, and shift hold +12.0 ps at FF (its ``make views-readback``;
+the method is in runs/views_readback.rst).
