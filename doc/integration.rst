@@ -213,10 +213,11 @@ Power
 
 The block has one VDD and one VSS pin, each made of 19 straps on M9 that
 run across the core from south to north (pin table, Supply pins). On the
-workload at TT (0.70 V) it draws 34.21 mW, which is 48.9 mA through each
+workload at TT (0.70 V) it draws 34.25 mW, which is 48.9 mA through each
 rail. That figure counts each memory's Liberty power plus the statement of
 work's 3 mW for each 64x256 memory and 1.5 mW for each 64x64 memory. The
-figures are from the sign-off of the release database.
+figures are from the sign-off of the database of the run from the RTL
+mends.
 
 The static drop limit of 2% per rail runs from the bump to the cell, and in
 a hierarchy the levels share it, since their drops add. Sign-off measures
@@ -232,11 +233,11 @@ the block's M9 straps, may take what the block leaves of the limit:
      - Block's drop
      - Left for the chip's grid
    * - VDD
-     - 1.67%
-     - 0.33% (2.3 mV)
+     - 1.57%
+     - 0.43% (3.0 mV)
    * - VSS
-     - 1.98%
-     - 0.02% (0.15 mV)
+     - 1.82%
+     - 0.18% (1.2 mV)
 
 These shares hold for bumps at least as dense as the model, and at the
 workload's power. A chip with fewer or farther bumps over the block raises

@@ -812,9 +812,10 @@ assessed at TT (0.70 V) with the power of the workload, so the limit is
 14.0 mV. The analysis adds the statement of work's macro power, 3 mW for
 each 64x256 memory and 1.5 mW for each 64x64 memory (12 mW in all), to each
 memory's own Liberty power (7.93 mW), so the memories count 19.93 mW of the
-34.21 mW. The figures are from the sign-off of the release database.
+34.25 mW. The figures are from the sign-off of the database of the run from
+the RTL mends.
 
-.. list-table:: Static IR drop at TT, 34.21 mW
+.. list-table:: Static IR drop at TT, 34.25 mW
    :header-rows: 1
 
    * - Rail
@@ -822,10 +823,10 @@ memory's own Liberty power (7.93 mW), so the memories count 19.93 mW of the
      - Worst drop
    * - VDD
      - 14.0 mV (2%)
-     - 11.7 mV (1.67%)
+     - 11.0 mV (1.57%)
    * - VSS
      - 14.0 mV (2%)
-     - 13.9 mV (1.98%)
+     - 12.8 mV (1.82%)
 
 The drop is measured from the modelled bumps, so it is the block's own
 share of the limit. The integration notes give the share that is left for

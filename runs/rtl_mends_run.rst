@@ -199,8 +199,8 @@ that the project's clock report checks; a delay cell one step longer after
 the move would give the time back, and has not been tried. The port
 registers lie below their bands as before, and the FF corner passes.
 
-Sign-off of the second run
---------------------------
+Sign-off
+--------
 
 ``make record`` was started on the second run's database at 12:38. By 13:04
 every check through routing had passed (electrical 13 of 13 items, clocks
@@ -208,3 +208,88 @@ every check through routing had passed (electrical 13 of 13 items, clocks
 DRC, mutants, gate-level simulation, RTL and goals were still running when
 the machine was shut down, which took the build folder with it. No verdict
 came of it.
+
+The run was then made from a clean checkout: a fresh clone of commit
+77b819f, whose flow files are those of 587c812, with an empty build folder,
+``make -j4 FLOW_THREADS=4 views`` from 13:16 to 16:14 (2 h 58 min; a CI run
+shared the machine for its first 16 minutes). Synthesis gave the same
+112,168 cells and floorplan, round 1 of the ECO loop stopped on DRT-1231 at
+the same pin and routed clean on its second try, the rounds made the same
+300, 31 and 8 hold cells, and the fourth found nothing. Its clock report is
+the second run's line for line apart from its run times, and the generated
+pin table and crossing document differ only in the commit they name.
+
+.. list-table:: Stage ends of the clean run (``scripts/stage_times.py``)
+   :header-rows: 1
+
+   * - Stage
+     - End
+   * - Synthesis
+     - 13:21:44
+   * - Placement
+     - 13:33:42
+   * - Clock tree and hold
+     - 13:54:06
+   * - Global and detailed route
+     - 14:47:58
+   * - ECO rounds 1, 2, 3 (routes)
+     - 15:18:03, 15:37:38, 15:57:09
+   * - ECO round 4, finishing and views
+     - 16:10:52
+
+``make record`` on that database (16:14 to 16:45) rewrote runs/signoff.csv:
+
+::
+
+    SIGNOFF PASS sic: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - Release database
+     - Run from the RTL mends
+   * - Setup, func SS
+     - +10.3 ps
+     - +10.3 ps
+   * - Hold, FF
+     - +12.0 ps
+     - +12.0 ps
+   * - Die
+     - 36,040.3 um2
+     - 35,789.5 um2
+   * - Synthesized cells (sign-off's count)
+     - 111,913
+     - 112,162
+   * - Cell area
+     - 16,594.6 um2
+     - 16,669.8 um2
+   * - Power, workload at TT
+     - 34.21 mW
+     - 34.25 mW
+   * - Static IR drop, VDD / VSS
+     - 1.67% / 1.98%
+     - 1.57% / 1.82%
+   * - Wire
+     - 940,115 um
+     - 943,968 um
+
+``make signoff`` at commit a88d6b8, which holds that record, ran sign-off
+and the project's own checks side by side on the same database (17:14 to
+17:47):
+
+::
+
+    SIGNOFF PASS sic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    == check-floorplan: exit status 0   (SLVT 21.3%, placed 60.7%)
+    == phase-sim: exit status 0
+    == xprop-sim: exit status 0
+    == regs-reset-sim: exit status 0    (28,512 trials, none corrupt)
+    == scan-sim: exit status 0
+    == clock-report: exit status 2      (RESULT: FAIL (7 findings))
+    == views-readback: exit status 0
+
+The clock report's seven findings are the two clk_d4 skew pairs and the five
+port bands of the table above; both stand in signoff/pending. ``make
+signoff`` therefore ends with a failed status, as it should while the clock
+report fails.

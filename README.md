@@ -18,22 +18,22 @@ acceptance results are beside it in `doc/`.
 
 ## Status
 
-**Not signed off yet at this commit; see the verdict below.** Release 1.0
-(tag `v1.0`) had two RTL faults: a swap after an update's snapshot could
-keep the update's coefficient change, and a bus reset while the clk_d4 half
-picked up a write could store a different write. Both are mended, each with
-a test that fails on the release's RTL, and the layout was made again from
-synthesis (runs/rtl_mends_run.rst). Its first run failed sign-off's
-capacitance and clock-pin slew checks; the ECO loop now finds capacitance
+**Signed off: SIGNOFF PASS.** Release 1.0 (tag `v1.0`) had two RTL faults:
+a swap after an update's snapshot could keep the update's coefficient
+change, and a bus reset while the clk_d4 half picked up a write could store
+a different write. Both are mended, each with a test that fails on the
+release's RTL, and the layout was made again from synthesis
+(runs/rtl_mends_run.rst). The first run from the mends failed sign-off's
+capacitance and clock-pin slew checks. The ECO loop now finds capacitance
 violators that the timer's violator listing omitted, and moves a leaf delay
-cell beside the one register that it drives. The second run's database is
-what `make` builds from a clean checkout of commit 587c812 or later.
+cell beside the one register that it drives.
 
-Sign-off of that database has not yet run to its end: `make record` passed
-every check through routing (electrical, clocks, slack, IR, power, LVS) and
-was cut off, with its build folder, before the equivalence, DRC, mutants,
-gate-level simulation and goals checks ended. The run is being repeated
-from a clean checkout (runs/rtl_mends_run.rst).
+The signed-off database is what `make` builds from a clean checkout: a
+fresh clone of commit 77b819f (flow of commit 587c812) with an empty build
+folder, carried from synthesis to the hand-off views in 2 h 58 min. `make
+record` on it gave SIGNOFF PASS with 28 checks passed, and `make signoff` at
+commit a88d6b8, which compares with that record, gave **SIGNOFF PASS** with 29 checks passed, the record among them
+(not applicable: frozen, antenna, rebuilt, levels, faults).
 
 The project's own checks pass on that database (floorplan check, phase
 simulation, four-state reset simulation, bus-reset simulation, scan shift
@@ -52,11 +52,11 @@ the configuration of commit 63a62fe.
 
 ## Targets and measured results
 
-Figures from the release database (the clean run, flow of commit db3cb2d)
-unless a row says otherwise. Sign-off figures come from its report
-(runs/signoff.csv), clock figures from the clock report
-(runs/clock_report_release.txt), and the bench figures from sign-off's
-bench check on the RTL.
+Figures from the signed-off database (the run from the RTL mends, flow of
+commit 587c812) unless a row says otherwise. Sign-off figures come from its
+report (runs/signoff.csv), clock figures from the clock report
+(runs/clock_report_mends.txt), and the bench figures from sign-off's bench
+check on the RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -66,16 +66,16 @@ bench check on the RTL.
 | Update time at 12 taps | at most 200 clk_d4 cycles | 144 (64 at 8 taps, scaled by 144/64) | bench `workload` |
 | Setup, every mode and corner | no negative slack | +10.3 ps (func, SS) | sign-off |
 | Hold, every mode and corner | no negative slack | +12.0 ps (FF) | sign-off |
-| Insertion at SS, maximum | 350 ps (clk_core, clk_fab), 420 ps (divided), targets | clk_core 307.4, clk_d2 290.9, clk_d4 327.7 (macros 310.6), clk_fab 335.4 | clock report |
-| Skew within a domain, after credit, every pair | 80 ps | SS: clk_core -80.1 (missed) / 51.4, clk_d2 -28.4 / 33.6, clk_d4 -88.8 / 96.2 (missed), clk_fab 7.2 ps | clock report |
-| Crossing skew per clock pair, after credit | 80 ps | SS: clk_d2 to clk_core 40.6, clk_core to clk_d2 -40.9, clk_core to clk_d4 91.0 (missed), clk_d4 to clk_core -66.7 ps; FF at most 60.2 ps | clock report, doc/crossing_skew.rst |
-| Port registers in [target - 40 ps, target] at SS | every interface | ahb_ met; tx_, rx_, res_, sched_ and sync_pulse below their bands (missed) | clock report |
-| Static IR drop | 2% per rail | 1.98% | sign-off |
-| Power, workload at TT | none given | 34.21 mW (19.93 mW macros, 4.47 mW clock) | sign-off |
-| SLVT share | at most 35% of cells | 21.4% | floorplan check |
-| Outline | 1.6:1, 54% at the floorplan, die at most 35,790 um2 (frozen) | core 234.47 x 146.61 um (1.599), 54.0% at the floorplan, 60.1% placed; die 36,040.3 um2 (missed) | floorplan check, sign-off |
-| Instances | about 50,000 (estimate); 110,000 planned, at most 1.5 times that | 111,913 synthesized cells and 6 macros | sign-off |
-| DRC, LVS, routing | clean | 0 violations, 940,115 um of wire | sign-off |
+| Insertion at SS, maximum | 350 ps (clk_core, clk_fab), 420 ps (divided), targets | clk_core 312.4, clk_d2 304.1, clk_d4 329.5 (macros 335.5), clk_fab 339.6 | clock report |
+| Skew within a domain, after credit, every pair | 80 ps | SS: clk_core -64.7 / 51.8, clk_d2 -23.5 / 30.8, clk_d4 -97.7 / 103.1 (missed), clk_fab -7.8 / 6.6 ps | clock report |
+| Crossing skew per clock pair, after credit | 80 ps | SS: clk_d2 to clk_core 32.5, clk_core to clk_d2 -33.7, clk_core to clk_d4 67.8, clk_d4 to clk_core -55.3 ps; FF at most 43.9 ps | clock report, doc/crossing_skew.rst |
+| Port registers in [target - 40 ps, target] at SS | every interface | ahb_ met; tx_, rx_, res_ and sched_ below their bands, 7 of 10 sync_pulse registers below (missed) | clock report |
+| Static IR drop | 2% per rail | VDD 1.57%, VSS 1.82% | sign-off |
+| Power, workload at TT | none given | 34.25 mW (19.93 mW macros, 4.53 mW clock) | sign-off |
+| SLVT share | at most 35% of cells | 21.3% | floorplan check |
+| Outline | 1.6:1, 54% at the floorplan, die at most 35,790 um2 (frozen) | core 233.66 x 146.07 um (1.600), 54.5% at the floorplan, 60.7% placed; die 35,789.5 um2 | floorplan check, sign-off |
+| Instances | about 50,000 (estimate); 110,000 planned, at most 1.5 times that | 112,162 synthesized cells and 6 macros | sign-off |
+| DRC, LVS, routing | clean | 0 violations, 943,968 um of wire | sign-off |
 
 The instance count is about twice the first estimate: the RLS engine's four
 exact 32 x 18 complex multiply-accumulate units are about half of it and do
@@ -155,7 +155,7 @@ Known weaknesses of the flow:
 - The ECO loop's band and leaves steps are off, since both made the clock
   figures worse once routed. In the run from the RTL mends the loop ran
   three rounds with changes and ended on a fourth that needed none.
-- The IR drop of 1.98% leaves little of the 2% limit, and the macro powers
+- The IR drop of 1.82% on VSS leaves little of the 2% limit, and the macro powers
   behind it are estimates from the statement of work.
 
 The block is one flat level, so flat timing across levels and the sharing
