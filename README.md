@@ -18,7 +18,9 @@ acceptance results are beside it in `doc/`.
 
 ## Status
 
-**Signed off: SIGNOFF PASS.** Release 1.0 (tag `v1.0`) had two RTL faults:
+**Not signed off.** The sign-off command gives SIGNOFF PASS, but the
+project's clock report fails (skew within clk_d4 and the port-register
+bands). Release 1.0 (tag `v1.0`) had two RTL faults:
 a swap after an update's snapshot could keep the update's coefficient
 change, and a bus reset while the clk_d4 half picked up a write could store
 a different write. Both are mended, each with a test that fails on the
@@ -28,7 +30,7 @@ capacitance and clock-pin slew checks. The ECO loop now finds capacitance
 violators that the timer's violator listing omitted, and moves a leaf delay
 cell beside the one register that it drives.
 
-The signed-off database is what `make` builds from a clean checkout: a
+The present database is what `make` builds from a clean checkout: a
 fresh clone of commit 77b819f (flow of commit 587c812) with an empty build
 folder, carried from synthesis to the hand-off views in 2 h 58 min. `make
 record` on it gave SIGNOFF PASS with 28 checks passed, and `make signoff` at
@@ -47,12 +49,12 @@ moved to M6 and M7 as an ECO (the trunk ECO database, runs/clock_trunk.rst),
 had SIGNOFF PASS under the limits of its day. It cannot be rebuilt by
 `make`. Its ECO script, runs/clock_trunk_eco.tcl, is kept outside the build
 and CI; it runs at commit 99a7892 on the last ECO database of commit ff2eaa7
-(`5_9_eco.odb`, named by `TRUNK_FROM`), and its result was signed off with
+(`5_9_eco.odb`, named by `TRUNK_FROM`), and its result gave SIGNOFF PASS with
 the configuration of commit 63a62fe.
 
 ## Targets and measured results
 
-Figures from the signed-off database (the run from the RTL mends, flow of
+Figures from the present database (the run from the RTL mends, flow of
 commit 587c812) unless a row says otherwise. Sign-off figures come from its
 report (runs/signoff.csv), clock figures from the clock report
 (runs/clock_report_mends.txt), and the bench figures from sign-off's bench
