@@ -80,8 +80,10 @@ $(BUILD)/5_route.odb: $(BUILD)/4_5_hold_shift_ff.odb flow/route.tcl flow/trunk_r
 # ECO on the routed database, in rounds of one step a session (flow/eco.tcl).
 # each round reads the extracted database before it: a TT session splits
 # clock nets over the slew limit; SS sessions size up drivers over the slew
-# and capacitance limits, resize the port registers' delay cells, move cells
-# of failing setup paths to SLVT and size the gates of late clock branches
+# and capacitance limits, resize the port registers' delay cells, give moved
+# leaf delay cells their arrival back, size the divider clones of early port
+# registers, move cells of failing setup paths to SLVT and size the gates of
+# late clock branches
 # (the band and leaves steps are off, below); hold sessions of each mode and
 # corner add delay cells; and the changed cells' nets are routed again. a round that finds nothing to
 # change copies its database and ends the loop; ECO_ROUNDS is its limit.
@@ -112,6 +114,12 @@ $(BUILD)/%.spef: $(BUILD)/%.odb $(ECO_INPUTS)
 $(BUILD)/5_eco_0.odb: $(BUILD)/5_route.odb
 	cp $< $@
 
+# the arrivals that the leaf evening gave registers of one-load leaf delay
+# cells, which the port step gives back after the clock step moves a cell
+LEAF_TARGETS := $(ECO_DIR)/leaf_targets.tsv
+$(LEAF_TARGETS): $(BUILD)/5_eco_0.spef $(ECO_INPUTS) | $(ECO_DIR)
+	ECO_STEP=leaf_targets ECO_FROM=5_eco_0 VIEW_CORNER=ss ECO_OUT=$@ $(ECO_RUN) 2>&1 | tee $(LOGS)/5_eco_0_leaf_targets.log
+
 # a session of round $(1) on database $(2): $(3) step, $(4) corner, $(5) edit
 # scripts before it, $(6) output. after a round that changed nothing ($(2).done)
 # it writes an empty output.
@@ -127,8 +135,8 @@ $(ECO_DIR)/r$(1)_clock.tcl: $(BUILD)/$(2).spef $(ECO_INPUTS) | $(ECO_DIR)
 	$$(call eco_session,$(1),$(2),clock,tt,,$$@)
 $(ECO_DIR)/r$(1)_electrical.tcl: $(ECO_DIR)/r$(1)_clock.tcl
 	$$(call eco_session,$(1),$(2),electrical,ss,$$^,$$@)
-$(ECO_DIR)/r$(1)_port.tcl: $(ECO_DIR)/r$(1)_electrical.tcl
-	$$(call eco_session,$(1),$(2),port,ss,$$(wordlist 1,2,$$(R$(1))),$$@)
+$(ECO_DIR)/r$(1)_port.tcl: $(ECO_DIR)/r$(1)_electrical.tcl $(LEAF_TARGETS)
+	$$(call eco_session,$(1),$(2),port,ss,$$(wordlist 1,2,$$(R$(1))),$$@,ECO_LEAF_TARGETS=$(LEAF_TARGETS))
 $(ECO_DIR)/r$(1)_band.tcl: $(ECO_DIR)/r$(1)_port.tcl
 	$$(if $$(filter 1,$(ECO_BAND)),$$(call eco_session,$(1),$(2),band,ss,$$(wordlist 1,3,$$(R$(1))),$$@),echo "# band step off (ECO_BAND=0)" > $$@)
 $(ECO_DIR)/r$(1)_setup.tcl: $(ECO_DIR)/r$(1)_band.tcl

@@ -43,6 +43,15 @@ set eco_ladder {
 }
 set eco_port_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
                     HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# sizes for a moved leaf delay cell; a trial must gain this much to change a size
+set eco_leaf_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
+                    HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set eco_trial_gain_ps 1.0
+set eco_leaf_tolerance_ps 5.0
+set eco_port_mean_ps 25.0
+set eco_port_inputs {sync_pulse tx_* rx_* sched_data* sched_valid ahb_h*}
+set eco_port_outputs {res_* sched_ready ahb_hrdata* ahb_hreadyout ahb_hresp}
+set eco_walk_fanout 16
 
 # instances added or moved by the edits, whose nets are routed again
 set ::eco_changed [dict create]
@@ -176,6 +185,75 @@ proc eco_launch_slack {inst} {
     return $worst
 }
 
+# the clock of a register's clock pin, and the mean arrival of pins
+proc eco_pin_clock {pin} {
+    return [lindex [dict keys [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]] 0]
+}
+
+proc eco_mean_arrival {pins} {
+    sta::worst_slack_cmd max
+    return [expr {[tcl::mathop::+ {*}[lmap pin $pins {clock_pin_arrival $pin}]] / [llength $pins]}]
+}
+
+# register clock pins below a clock driver's output, through clock
+# gates and buffers; memories are left out
+proc eco_clock_sinks {iterm} {
+    set sinks {}
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return {} }
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[string match ICG* [$master getName]]} {
+            if {[[$load getMTerm] getName] eq "CLK"} { lappend sinks {*}[eco_clock_sinks [$inst findITerm GCLK]] }
+        } elseif {[regexp {^(BUF|HB)} [$master getName]]} {
+            lappend sinks {*}[eco_clock_sinks [$inst findITerm Y]]
+        } elseif {[[$load getMTerm] getName] eq "CLK"} {
+            lappend sinks [eco_iterm_name $load]
+        }
+    }
+    return $sinks
+}
+
+# registers on port paths
+proc eco_register {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(ICG|DLL)} [$master getName]]} { return 0 }
+    return [expr {[$inst findITerm CLK] ne "NULL"}]
+}
+
+# the first registers that nets reach through logic, forward from a
+# driver or backward from a load, over functional pins only
+proc eco_walk {start_nets output} {
+    upvar #0 eco_walk_fanout fanout
+    set found [dict create]
+    set seen [dict create]
+    set nets $start_nets
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]] || [$net getSigType] eq "CLOCK"} continue
+        dict set seen [$net getName] 1
+        if {[$net getITermCount] > $fanout + 1} continue
+        foreach iterm [$net getITerms] {
+            if {$output ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[eco_register $inst]} {
+                if {$output || [[$iterm getMTerm] getName] ni {CLK SE SI}} { dict set found [$inst getName] $inst }
+                continue
+            }
+            set master [$inst getMaster]
+            if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+            foreach other [$inst getITerms] {
+                if {$output ? [$other isInputSignal] : [$other isOutputSignal]} { lappend nets [$other getNet] }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
 # the edits come before the SDC, so that its generated clocks take the
 # clones of divider gates that the clock step makes: a clone made after the
 # SDC was read passed clk_core to its clk_d4 registers, and the first round
@@ -267,8 +345,9 @@ switch $eco_step {
             # a delay cell of the leaf evening stands at its second-stage
             # cell and drives a register of a one-register leaf across the
             # wire (61 to 120 ps at TT after the route), so it is moved
-            # beside that register and the stronger cell drives the wire.
-            # another driver of one sink is left
+            # beside that register and the stronger cell drives the wire (the
+            # port step then sizes it for its old arrival). another driver of
+            # one sink is left
             if {$count < 2 && ![string match HB* [$master getName]]} { puts "clock ECO: $name has one sink, left"; continue }
             if {$count < 2} {
                 lassign [lindex $sinks 0] x y pin
@@ -318,27 +397,6 @@ switch $eco_step {
         sta::worst_slack_cmd max
         set means [dict create]
         foreach clock {clk_core clk_d2 clk_d4 clk_fab} { dict set means $clock [mean_clock_arrival $clock ss] }
-        # register clock pins below a clock driver's output, through clock
-        # gates and buffers; memories are left out
-        proc eco_clock_sinks {iterm} {
-            set sinks {}
-            set net [$iterm getNet]
-            if {$net eq "NULL"} { return {} }
-            foreach load [$net getITerms] {
-                if {![$load isInputSignal]} continue
-                set inst [$load getInst]
-                set master [$inst getMaster]
-                if {[$master isBlock]} continue
-                if {[string match ICG* [$master getName]]} {
-                    if {[[$load getMTerm] getName] eq "CLK"} { lappend sinks {*}[eco_clock_sinks [$inst findITerm GCLK]] }
-                } elseif {[regexp {^(BUF|HB)} [$master getName]]} {
-                    lappend sinks {*}[eco_clock_sinks [$inst findITerm Y]]
-                } elseif {[[$load getMTerm] getName] eq "CLK"} {
-                    lappend sinks [eco_iterm_name $load]
-                }
-            }
-            return $sinks
-        }
         proc eco_latest {pins} {
             sta::worst_slack_cmd max
             set latest -1e30
@@ -422,6 +480,26 @@ switch $eco_step {
         puts "skew ECO at [lindex $corners 0]: $sized cells sized"
     }
 
+    leaf_targets {
+        # the arrival of the registers below each leaf delay cell of one load,
+        # on the routed database before any edit
+        eco_open
+        source $::env(FLOW_DIR)/clock_moves.tcl
+        set out [open $::env(ECO_OUT) w]
+        puts $out "# generated by flow/eco.tcl (leaf_targets step) from $eco_from at [lindex $corners 0]: cell, x, y, master, registers, mean arrival (ps)"
+        foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+                          [lmap inst [[ord::get_db_block] getInsts] {expr {[string match leaf_delay_* [$inst getName]] ? $inst : [continue]}}]] {
+            set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+            if {[llength $loads] != 1} continue
+            set pins [lmap pin [eco_clock_sinks [$inst findITerm Y]] {get_pins $pin}]
+            if {![llength $pins]} continue
+            lassign [$inst getLocation] x y
+            puts $out [join [list [$inst getName] $x $y [[$inst getMaster] getName] [llength $pins] \
+                                 [format %.2f [eco_mean_arrival $pins]]] \t]
+        }
+        close $out
+    }
+
     port {
         # the delay cells that the clock tree stage put ahead of port
         # registers were chosen on estimated wires; each is resized to bring
@@ -455,7 +533,7 @@ switch $eco_step {
             return ""
         }
         set out [open $::env(ECO_OUT) w]
-        puts $out "# generated by flow/eco.tcl (port step) from $eco_from: port register delay cells resized at [lindex $corners 0]"
+        puts $out "# generated by flow/eco.tcl (port step) from $eco_from at [lindex $corners 0]: port register delay cells, moved leaf delay cells and divider clones of early port registers sized"
         foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
                           [lmap inst [[ord::get_db_block] getInsts] {expr {[string match port_clock_delay_* [$inst getName]] ? $inst : [continue]}}]] {
             set name [$inst getName]
@@ -480,6 +558,227 @@ switch $eco_step {
             puts $out [format "# %s: worst offset %.1f ps with %s, %.1f ps with %s" $name $worst $before $best_worst $best]
             if {$best ne $before} { puts $out [list eco_swap $name $best] }
         }
+
+        # a leaf delay cell that the clock step moved beside its register
+        # loses the wire delay that it had, and its leaf comes early (15.7 ps
+        # at u_rls.acc_lanes[83] after the first such move), so it takes the
+        # size that brings its registers back to their arrival on the routed
+        # database. a cell moved in this round is left to the next, whose
+        # extraction has its new wires
+        set leaf_file [eco_env ECO_LEAF_TARGETS]
+        if {$leaf_file eq ""} { error "ECO_LEAF_TARGETS is not set" }
+        set file [open $leaf_file]
+        set lines [split [string trim [read $file]] \n]
+        close $file
+        set block [ord::get_db_block]
+        foreach line $lines {
+            if {$line eq "" || [string index $line 0] eq "#"} continue
+            set fields [split $line \t]
+            if {[llength $fields] != 6} { error "unparsed line in $leaf_file: $line" }
+            lassign $fields name x y master count target
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} { error "leaf delay cell $name of $leaf_file is gone" }
+            if {[$inst getLocation] eq [list $x $y]} continue
+            if {[dict exists $::eco_changed $name]} {
+                puts "port ECO: $name moved in this round, left"
+                continue
+            }
+            set pins [lmap pin [eco_clock_sinks [$inst findITerm Y]] {get_pins $pin}]
+            if {[llength $pins] != $count} { error "$name drives [llength $pins] registers, $count on the routed database" }
+            set current [[$inst getMaster] getName]
+            set trials [dict create]
+            foreach candidate [lsort -unique [concat $current $eco_leaf_cells]] {
+                replace_cell $name $candidate
+                dict set trials $candidate [expr {[eco_mean_arrival $pins] - $target}]
+            }
+            lassign [nearest_zero $trials] best offset
+            if {abs([dict get $trials $current]) - abs($offset) < $eco_trial_gain_ps} { set best $current }
+            set offset [dict get $trials $best]
+            puts [format "port ECO: %s moved, %.1f ps from its target with %s, %.1f ps with %s" $name \
+                      [dict get $trials $current] $current $offset $best]
+            puts $out [format "# %s moved: %.1f ps from %.1f ps with %s, %.1f ps with %s" $name \
+                           [dict get $trials $current] $target $current $offset $best]
+
+            # still early with its best size: the slowest cell and a second
+            # one beside the register
+            set second ""
+            if {$offset < -$eco_leaf_tolerance_ps && $count == 1} {
+                set last [lindex $eco_leaf_cells end]
+                replace_cell $name $last
+                set pin [eco_iterm_name [sta::sta_to_db_pin [lindex $pins 0]]]
+                lassign [eco_iterm_xy [eco_iterm $pin]] x y
+                set x [format %.3f [eco_um $x]]
+                set y [format %.3f [eco_um $y]]
+                set second ${name}_$::eco_round
+                eco_load_buffer $second [lindex $eco_leaf_cells 0] $x $y [list $pin]
+                set chained [dict create]
+                foreach candidate $eco_leaf_cells {
+                    replace_cell $second $candidate
+                    dict set chained $candidate [expr {[eco_mean_arrival $pins] - $target}]
+                }
+                lassign [nearest_zero $chained] second_best second_offset
+                if {abs($offset) - abs($second_offset) < $eco_trial_gain_ps} {
+                    set cell [$block findInst $second]
+                    set net [[$cell findITerm Y] getNet]
+                    set iterm [eco_iterm $pin]
+                    $iterm disconnect
+                    $iterm connect [[$cell findITerm A] getNet]
+                    odb::dbInst_destroy $cell
+                    odb::dbNet_destroy $net
+                    dict unset ::eco_changed $second
+                    set second ""
+                } else {
+                    replace_cell $second $second_best
+                    set best $last
+                    puts [format "port ECO: %s with %s and %s beside %s, %.1f ps from its target" $name $last \
+                              $second_best $pin $second_offset]
+                    puts $out [format "# %s with %s and %s beside the register: %.1f ps" $name $last $second_best $second_offset]
+                }
+            }
+            replace_cell $name $best
+            if {$best ne $current} { puts $out [list eco_swap $name $best] }
+            if {$second ne ""} { puts $out [list eco_load_buffer $second $second_best $x $y [list $pin]] }
+        }
+
+        # the port registers of one interface below different clones of a
+        # divider gate arrive apart by the clones' taps (rx_ 306.8 to 309.2 ps
+        # below u_div_d4_rx.u_icg and 320.9 to 321.6 ps below its tap 10
+        # clone on the run from the RTL mends). a clone whose port registers
+        # of an interface lie on average over eco_port_target_ps before that
+        # interface's latest one has its gate and the buffer below it sized,
+        # down from the buffer's drive, by trial to close the interface's
+        # spread, as long as no register below it passes its clock's latest,
+        # no port register leaves eco_port_mean_ps of its clock's mean
+        # (sign-off allows 30 ps) and no edge below the two cells slows past
+        # eco_slew_ps. reset synchronizers and registers of another clock than
+        # the interface's are left out
+        set interface_pins [dict create]
+        foreach {interface clock} {tx_ clk_d2 rx_ clk_d4 res_ clk_d4 sched_ clk_d4 ahb_ clk_fab sync_pulse clk_core} {
+            set pins [dict create]
+            foreach bterm [$block getBTerms] {
+                if {![string match $interface* [$bterm getName]]} continue
+                set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+                foreach inst [eco_walk [list [$bterm getNet]] $output] {
+                    if {[string match u_rst_* [$inst getName]]} continue
+                    if {[eco_pin_clock [get_pins [$inst getName]/CLK]] ne $clock} continue
+                    dict set pins [$inst getName]/CLK 1
+                }
+            }
+            dict set interface_pins $interface [dict keys $pins]
+        }
+
+        # the divider gate above each port register
+        set branches [dict create]
+        dict for {interface pins} $interface_pins {
+            foreach pin $pins {
+                set net [[eco_iterm $pin] getNet]
+                while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+                    set inst [[$net getFirstOutput] getInst]
+                    set master [[$inst getMaster] getName]
+                    if {[string match ICG* $master] && [string match u_div_* [$inst getName]]} {
+                        dict lappend branches [$inst getName] [list $interface $pin]
+                        break
+                    }
+                    if {![regexp {^(BUF|HB|ICG)} $master]} break
+                    set net [[$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]] getNet]
+                }
+            }
+        }
+
+        sta::worst_slack_cmd max
+        set clock_means [dict create]
+        foreach clock {clk_core clk_d2 clk_d4 clk_fab} { dict set clock_means $clock [mean_clock_arrival $clock ss] }
+        set clock_latest [dict create]
+        foreach inst [$block getInsts] {
+            if {![eco_register $inst] || [[$inst findITerm CLK] getNet] eq "NULL"} continue
+            set pin [get_pins [$inst getName]/CLK]
+            set clock [eco_pin_clock $pin]
+            if {$clock eq ""} continue
+            set arrival [clock_pin_arrival $pin]
+            if {![dict exists $clock_latest $clock] || $arrival > [dict get $clock_latest $clock]} { dict set clock_latest $clock $arrival }
+        }
+
+        # the worst spread of the interfaces, or nothing where a bound is passed
+        proc eco_branch_trial {gate buffer below port_pins interface_pins clock_latest clock_means} {
+            global eco_port_mean_ps eco_slew_ps
+            sta::worst_slack_cmd max
+            foreach pin $below {
+                if {[clock_pin_arrival $pin] > [dict get $clock_latest [eco_pin_clock $pin]]} { return "" }
+            }
+            foreach pin $port_pins {
+                set object [get_pins $pin]
+                if {abs([clock_pin_arrival $object] - [dict get $clock_means [eco_pin_clock $object]]) > $eco_port_mean_ps} { return "" }
+            }
+            set edges [list $gate/GCLK]
+            if {$buffer ne ""} { lappend edges $buffer/Y }
+            foreach edge $edges {
+                foreach iterm [[[eco_iterm $edge] getNet] getITerms] {
+                    if {[$iterm isInputSignal] && [get_property [get_pins [eco_iterm_name $iterm]] slew_max] > $eco_slew_ps} { return "" }
+                }
+            }
+            set worst 0.0
+            dict for {interface pins} $interface_pins {
+                set arrivals [lmap pin $pins {clock_pin_arrival [get_pins $pin]}]
+                set worst [expr {max($worst, [tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals])}]
+            }
+            return $worst
+        }
+
+        set buffer_cells [lsort -unique [lmap cell [get_lib_cells */BUFx*_ASAP7_75t_*] {get_property $cell name}]]
+        foreach gate [lsort [dict keys $branches]] {
+            set early [dict create]
+            foreach interface [lsort -unique [lmap entry [dict get $branches $gate] {lindex $entry 0}]] {
+                set own [lmap entry [dict get $branches $gate] {expr {[lindex $entry 0] eq $interface ? [lindex $entry 1] : [continue]}}]
+                set others [lmap pin [dict get $interface_pins $interface] {expr {$pin in $own ? [continue] : $pin}}]
+                if {![llength $others]} continue
+                set latest [tcl::mathfunc::max {*}[lmap pin $others {clock_pin_arrival [get_pins $pin]}]]
+                if {$latest - [eco_mean_arrival [lmap pin $own {get_pins $pin}]] > $eco_port_target_ps} {
+                    dict set early $interface [dict get $interface_pins $interface]
+                }
+            }
+            if {![dict size $early]} continue
+            set inst [$block findInst $gate]
+            set below [lmap pin [eco_clock_sinks [$inst findITerm GCLK]] {get_pins $pin}]
+            set port_pins [concat {*}[dict values $early]]
+            set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+            set buffer ""
+            set buffer_master ""
+            set buffer_options {{}}
+            if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+                set buffer [[[lindex $loads 0] getInst] getName]
+                set buffer_master [[[[lindex $loads 0] getInst] getMaster] getName]
+                regexp {^BUFx([0-9]+)} $buffer_master -> drive
+                set buffer_options [lmap cell $buffer_cells {
+                    expr {[regexp {^BUFx([0-9]+)} $cell -> size] && $size <= $drive ? $cell : [continue]}}]
+            }
+            set gate_master [[$inst getMaster] getName]
+            regexp {^(.*_ASAP7_75t_)} $gate_master -> gate_stem
+            set trial_args [list $below $port_pins $early $clock_latest $clock_means]
+            set before [eco_branch_trial $gate $buffer {*}$trial_args]
+            if {$before eq ""} { error "the branch below $gate is out of its bounds before any change" }
+            set best [list $gate_master $buffer_master]
+            set best_spread $before
+            foreach gate_option [lmap flavour {L R SL} {string cat $gate_stem $flavour}] {
+                replace_cell $gate $gate_option
+                foreach buffer_option $buffer_options {
+                    if {$buffer ne ""} { replace_cell $buffer $buffer_option }
+                    set spread [eco_branch_trial $gate $buffer {*}$trial_args]
+                    if {$spread ne "" && $spread < $best_spread - $eco_trial_gain_ps} {
+                        set best [list $gate_option $buffer_option]
+                        set best_spread $spread
+                    }
+                }
+            }
+            lassign $best gate_best buffer_best
+            replace_cell $gate $gate_best
+            if {$buffer ne ""} { replace_cell $buffer $buffer_best }
+            puts [format "port ECO: below %s the spread of %s goes from %.1f to %.1f ps with %s %s" \
+                      $gate [dict keys $early] $before $best_spread $gate_best $buffer_best]
+            puts $out [format "# below %s the spread of %s: %.1f ps with %s %s, %.1f ps with %s %s" $gate [dict keys $early] \
+                           $before $gate_master $buffer_master $best_spread $gate_best $buffer_best]
+            if {$gate_best ne $gate_master} { puts $out [list eco_swap $gate $gate_best] }
+            if {$buffer ne "" && $buffer_best ne $buffer_master} { puts $out [list eco_swap $buffer $buffer_best] }
+        }
         close $out
     }
 
@@ -494,20 +793,17 @@ switch $eco_step {
         # in a related clock, follow it where the gap would use up the skew
         # limit. a move is refused where the paths that the register
         # launches have less setup slack than the move. reset synchronizers
-        # and nets of more than eco_band_fanout loads are not followed:
+        # and nets of more than eco_walk_fanout loads are not followed:
         # sched_ready is qualified by the clk_d4 reset, whose second stage
         # launches the synchronous reset of every clk_d4 register, so it
         # stays at the clock's mean.
         eco_open
         source $::env(FLOW_DIR)/clock_moves.tcl
-        set eco_band_fanout 16
         set eco_band_tolerance_ps 10.0
         set eco_band_gap_ps 55.0
         set eco_band_lag_ps 50.0
         set eco_band_headroom_ps 10.0
         set eco_band_related {clk_core clk_d2 clk_d4}
-        set eco_band_inputs {sync_pulse tx_* rx_* sched_data* sched_valid ahb_h*}
-        set eco_band_outputs {res_* sched_ready ahb_hrdata* ahb_hreadyout ahb_hresp}
         set eco_band_options {
             {BUFx2_ASAP7_75t_SL}
             {HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
@@ -521,41 +817,7 @@ switch $eco_step {
         }
         set block [ord::get_db_block]
 
-        proc band_register {inst} {
-            set master [$inst getMaster]
-            if {[$master isBlock] || [regexp {^(ICG|DLL)} [$master getName]]} { return 0 }
-            return [expr {[$inst findITerm CLK] ne "NULL"}]
-        }
         proc band_reset_sync {inst} { return [string match {u_rst_*} [$inst getName]] }
-        # the first registers that nets reach through logic, forward from a
-        # driver or backward from a load, over functional pins only
-        proc band_walk {start_nets output} {
-            upvar #0 eco_band_fanout fanout
-            set found [dict create]
-            set seen [dict create]
-            set nets $start_nets
-            while {[llength $nets]} {
-                set net [lindex $nets end]
-                set nets [lrange $nets 0 end-1]
-                if {$net eq "NULL" || [dict exists $seen [$net getName]] || [$net getSigType] eq "CLOCK"} continue
-                dict set seen [$net getName] 1
-                if {[$net getITermCount] > $fanout + 1} continue
-                foreach iterm [$net getITerms] {
-                    if {$output ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
-                    set inst [$iterm getInst]
-                    if {[band_register $inst]} {
-                        if {$output || [[$iterm getMTerm] getName] ni {CLK SE SI}} { dict set found [$inst getName] $inst }
-                        continue
-                    }
-                    set master [$inst getMaster]
-                    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
-                    foreach other [$inst getITerms] {
-                        if {$output ? [$other isInputSignal] : [$other isOutputSignal]} { lappend nets [$other getNet] }
-                    }
-                }
-            }
-            return [dict values $found]
-        }
         proc band_neighbours {inst} {
             set after {}
             set before {}
@@ -563,7 +825,7 @@ switch $eco_step {
                 if {[$iterm isOutputSignal]} { lappend after [$iterm getNet] }
                 if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE SI}} { lappend before [$iterm getNet] }
             }
-            return [concat [band_walk $after 0] [band_walk $before 1]]
+            return [concat [eco_walk $after 0] [eco_walk $before 1]]
         }
         proc band_clock {inst} {
             set pin [get_pins [$inst getName]/CLK]
@@ -654,11 +916,11 @@ switch $eco_step {
         set out [open $::env(ECO_OUT) w]
         puts $out "# generated by flow/eco.tcl (band step) from $eco_from at [lindex $corners 0]: delay chains ahead of registers on port paths and the stage behind them"
         set ports [dict create]
-        foreach pattern [concat $eco_band_inputs $eco_band_outputs] {
+        foreach pattern [concat $eco_port_inputs $eco_port_outputs] {
             foreach bterm [$block getBTerms] {
                 if {![string match $pattern [$bterm getName]]} continue
                 set output [expr {[$bterm getIoType] eq "OUTPUT"}]
-                foreach inst [band_walk [list [$bterm getNet]] $output] { dict set ports [$inst getName] $inst }
+                foreach inst [eco_walk [list [$bterm getNet]] $output] { dict set ports [$inst getName] $inst }
             }
         }
         set targets [dict create]
