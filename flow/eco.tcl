@@ -652,6 +652,7 @@ switch $eco_step {
         # (sign-off allows 30 ps) and no edge below the two cells slows past
         # eco_slew_ps. reset synchronizers and registers of another clock than
         # the interface's are left out
+        sta::worst_slack_cmd max
         set interface_pins [dict create]
         foreach {interface clock} {tx_ clk_d2 rx_ clk_d4 res_ clk_d4 sched_ clk_d4 ahb_ clk_fab sync_pulse clk_core} {
             set pins [dict create]
