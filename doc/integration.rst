@@ -37,9 +37,9 @@ The insertion delays are targets that match the neighbouring blocks, not
 upper limits. Every register on a port path must lie at SS within 40 ps
 below its clock's target, and no register above it (specification, Clock
 structure). A port register that clocks early against a neighbour moves
-the hold and setup margins of the paths between the blocks. The database
-of the run from the RTL mends does not meet this, as the next sections
-show.
+the hold and setup margins of the paths between the blocks. The present
+database, the one that ``make`` builds at this commit
+(runs/leaf_arrival_run.rst), does not meet this, as the next sections show.
 
 ``sync_pulse`` is sampled on clk_core with an input delay of 380 ps. If c is
 the clk_core edge that samples it high, clk_d2 rises on clk_core edges
@@ -60,8 +60,8 @@ Clock insertion as built
 
 The insertion delay is measured from the clock's source port, the
 ``clk_core`` pin for the divided clocks, to the clock pins of the registers
-and memories. The figures are from the clock report on the database of the
-run from the RTL mends (runs/clock_report_mends.txt), in ps.
+and memories. The figures are from the clock report on the present
+database (runs/clock_report_leaf_arrivals.txt), in ps.
 
 .. list-table::
    :header-rows: 1
@@ -75,8 +75,8 @@ run from the RTL mends (runs/clock_report_mends.txt), in ps.
    * - clk_core
      - registers
      - 2,379
-     - 273.6 / 296.0 / 312.4
-     - 184.3 / 198.0 / 209.8
+     - 273.6 / 295.9 / 312.4
+     - 184.4 / 197.9 / 209.8
      - 350
    * - clk_d2
      - registers
@@ -87,14 +87,14 @@ run from the RTL mends (runs/clock_report_mends.txt), in ps.
    * - clk_d4
      - registers
      - 8,072
-     - 257.8 / 299.6 / 329.5
-     - 169.0 / 199.2 / 225.1
+     - 273.5 / 300.4 / 331.6
+     - 182.0 / 199.4 / 226.4
      - 420
    * - clk_d4
      - memories
      - 6
-     - 273.8 / 308.6 / 335.5
-     - 189.8 / 208.2 / 232.5
+     - 273.8 / 308.2 / 335.6
+     - 189.8 / 207.6 / 232.6
      - 420
    * - clk_fab
      - registers
@@ -111,8 +111,8 @@ registers lie within their band.
 Insertion at the port registers
 -------------------------------
 
-The figures are from the clock report on the database of the run from the
-RTL mends (runs/clock_report_mends.txt, section e), in ps. Only
+The figures are from the clock report on the present database
+(runs/clock_report_leaf_arrivals.txt, section e), in ps. Only
 the control port lies in its band; the others miss it (runs/port_bands.rst),
 so a neighbour built to the targets clocks its side of them later than this
 block does.
@@ -142,14 +142,14 @@ block does.
      - ``rx_data``, ``rx_valid``
      - clk_d4
      - 380 to 420
-     - 306.8 / 313.6 / 321.6
-     - 202.9 / 208.0 / 214.1
+     - 320.9 / 322.2 / 324.2
+     - 207.0 / 210.3 / 214.1
    * - Residual
      - ``res_data``, ``res_valid``
      - clk_d4
      - 380 to 420
-     - 307.6 / 315.1 / 321.7
-     - 202.9 / 209.1 / 214.1
+     - 320.8 / 322.4 / 324.2
+     - 207.0 / 211.1 / 214.1
    * - Scheduler
      - ``sched_data``, ``sched_valid``, ``sched_ready``
      - clk_d4
@@ -216,8 +216,7 @@ run across the core from south to north (pin table, Supply pins). On the
 workload at TT (0.70 V) it draws 34.25 mW, which is 48.9 mA through each
 rail. That figure counts each memory's Liberty power plus the statement of
 work's 3 mW for each 64x256 memory and 1.5 mW for each 64x64 memory. The
-figures are from the sign-off of the database of the run from the RTL
-mends.
+figures are from the sign-off of the present database.
 
 The static drop limit of 2% per rail runs from the bump to the cell, and in
 a hierarchy the levels share it, since their drops add. Sign-off measures
@@ -298,6 +297,6 @@ SS, so the files read without the sign-off command's ``sdc.tcl``. At FF the
 budget then counts from that register's FF arrival, where sign-off picks the
 register nearest the FF mean; the difference between the two has not been
 measured. Read back with the hand-off netlist and SPEF, the SDCs of the
-database of the run from the RTL mends gave func setup +10.3 ps and hold
+present database gave func setup +10.3 ps and hold
 +32.2 ps at SS, and shift hold +12.0 ps at FF (its ``make views-readback``;
 the method is in runs/views_readback.rst).

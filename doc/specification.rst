@@ -812,8 +812,8 @@ assessed at TT (0.70 V) with the power of the workload, so the limit is
 14.0 mV. The analysis adds the statement of work's macro power, 3 mW for
 each 64x256 memory and 1.5 mW for each 64x64 memory (12 mW in all), to each
 memory's own Liberty power (7.93 mW), so the memories count 19.93 mW of the
-34.25 mW. The figures are from the sign-off of the database of the run from
-the RTL mends.
+34.25 mW. The figures are from the sign-off of the present database
+(runs/leaf_arrival_run.rst).
 
 .. list-table:: Static IR drop at TT, 34.25 mW
    :header-rows: 1
@@ -1027,8 +1027,9 @@ This table holds the figures of the clock tree as built, each marked with
 its run. "Signed off" is the clock report on the signed-off database of
 commit ff2eaa7, every register pair examined
 (runs/clock_report_signed_off.txt). "Present" is the clock report on the
-database that ``make`` builds at this commit, the run from the RTL mends
-(runs/clock_report_mends.txt). "Trunk ECO" is the database of ff2eaa7 with
+database that ``make`` builds at this commit, the ECO loop of
+runs/leaf_arrival_run.rst on the routed database of the run from the RTL
+mends (runs/clock_report_leaf_arrivals.txt). "Trunk ECO" is the database of ff2eaa7 with
 the trunk and H-tree on M6 and M7 and two trunk stages (runs/clock_trunk.rst).
 "Fourth route" is the
 clk_core path of register ``est_index[0]`` on the fourth route of the
@@ -1125,13 +1126,13 @@ credit, setup side / hold side, in ps. The insertion delays per clock at SS and 
      - band
      - Signed off
    * - clk_core insertion, max (mean)
-     - 312.4 (296.0)
-     - 209.8 (198.0)
+     - 312.4 (295.9)
+     - 209.8 (197.9)
      - 350
      - Present
    * - Skew within clk_core
-     - -64.7 / 51.8
-     - -42.0 / 34.3
+     - -64.6 / 51.8
+     - -41.9 / 34.3
      - 80
      - Present
    * - Skew within clk_d2
@@ -1140,8 +1141,8 @@ credit, setup side / hold side, in ps. The insertion delays per clock at SS and 
      - 80
      - Present
    * - Skew within clk_d4
-     - -97.7 / 103.1
-     - -67.5 / 66.8
+     - -86.8 / 88.1
+     - -66.9 / 60.9
      - 80
      - Present
    * - Skew within clk_fab
@@ -1156,17 +1157,17 @@ credit, setup side / hold side, in ps. The insertion delays per clock at SS and 
      - Present
    * - Crossing clk_core to clk_d2 (credit)
      - -33.7 (26.6)
-     - -24.1 (16.8)
+     - -24.0 (16.8)
      - 80
      - Present
    * - Crossing clk_core to clk_d4 (credit)
-     - 67.8 (19.2)
+     - 67.7 (19.2)
      - 43.9 (12.6)
      - 80
      - Present
    * - Crossing clk_d4 to clk_core (credit)
-     - -55.3 (19.1)
-     - -42.0 (12.5)
+     - -61.6 (19.1)
+     - -43.4 (12.5)
      - 80
      - Present
    * - Port registers in their band

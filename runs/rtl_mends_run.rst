@@ -151,7 +151,7 @@ Round 2's clock step found none of the five nets over 55 ps at TT.
      -
 
 The database is the one that ``make`` gives from a clean checkout of commit
-587c812 or later: synthesis to the routed database as in the first run
+587c812 to 6031425: synthesis to the routed database as in the first run
 (74 min), then this loop (83 min) and finishing and views (5 min), about
 2 h 45 min on this machine with nothing else running, where the release run
 took about 5 h 30 min for the same stages on a shared machine.

@@ -51,3 +51,4 @@ run,netlist,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 50,RTL of 1f8a64f (swap drop and held registers mended),sign-off (record),10.1,,9.0,0,0,16671.0,rtl_mends_run.rst
 51,RTL of 1f8a64f (swap drop and held registers mended),ECO loop again with flow of 587c812,,,,0,0,,rtl_mends_run.rst
 52,RTL of 1f8a64f (swap drop and held registers mended),sign-off (clean checkout of 77b819f),10.3,,12.0,0,0,16669.8,rtl_mends_run.rst
+53,RTL of 1f8a64f (swap drop and held registers mended),ECO loop with leaf arrivals kept (flow of f010ee6) and sign-off (record),10.3,,12.0,0,0,16670.3,leaf_arrival_run.rst

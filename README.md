@@ -20,22 +20,16 @@ acceptance results are beside it in `doc/`.
 
 **Not signed off.** The sign-off command gives SIGNOFF PASS, but the
 project's clock report fails (skew within clk_d4 and the port-register
-bands). Release 1.0 (tag `v1.0`) had two RTL faults:
-a swap after an update's snapshot could keep the update's coefficient
-change, and a bus reset while the clk_d4 half picked up a write could store
-a different write. Both are mended, each with a test that fails on the
-release's RTL, and the layout was made again from synthesis
-(runs/rtl_mends_run.rst). The first run from the mends failed sign-off's
-capacitance and clock-pin slew checks. The ECO loop now finds capacitance
-violators that the timer's violator listing omitted, and moves a leaf delay
-cell beside the one register that it drives.
+bands).
 
-The present database is what `make` builds from a clean checkout: a
-fresh clone of commit 77b819f (flow of commit 587c812) with an empty build
-folder, carried from synthesis to the hand-off views in 2 h 58 min. `make
-record` on it gave SIGNOFF PASS with 28 checks passed, and `make signoff` at
-commit a88d6b8, which compares with that record, gave **SIGNOFF PASS** with 29 checks passed, the record among them
-(not applicable: frozen, antenna, rebuilt, levels, faults).
+The present database is what `make` builds from a clean checkout:
+synthesis to the routed database as in the clean run of commit 77b819f
+(runs/rtl_mends_run.rst), then the ECO loop, finishing and the views of
+commit f010ee6 (runs/leaf_arrival_run.rst). `make record` on it gave
+SIGNOFF PASS with 28 checks passed, and `make signoff` at commit ea6a06d,
+which compares with that record, gave **SIGNOFF PASS** with 29 checks
+passed, the record among them (not applicable: frozen, antenna, rebuilt,
+levels, faults).
 
 The project's own checks pass on that database (floorplan check, phase
 simulation, four-state reset simulation, bus-reset simulation, scan shift
@@ -54,11 +48,10 @@ the configuration of commit 63a62fe.
 
 ## Targets and measured results
 
-Figures from the present database (the run from the RTL mends, flow of
-commit 587c812) unless a row says otherwise. Sign-off figures come from its
-report (runs/signoff.csv), clock figures from the clock report
-(runs/clock_report_mends.txt), and the bench figures from sign-off's bench
-check on the RTL.
+Figures from the present database unless a row says otherwise. Sign-off
+figures come from its report (runs/signoff.csv), clock figures from the
+clock report (runs/clock_report_leaf_arrivals.txt), and the bench figures
+from sign-off's bench check on the RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -68,16 +61,16 @@ check on the RTL.
 | Update time at 12 taps | at most 200 clk_d4 cycles | 144 (64 at 8 taps, scaled by 144/64) | bench `workload` |
 | Setup, every mode and corner | no negative slack | +10.3 ps (func, SS) | sign-off |
 | Hold, every mode and corner | no negative slack | +12.0 ps (FF) | sign-off |
-| Insertion at SS, maximum | 350 ps (clk_core, clk_fab), 420 ps (divided), targets | clk_core 312.4, clk_d2 304.1, clk_d4 329.5 (macros 335.5), clk_fab 339.6 | clock report |
-| Skew within a domain, after credit, every pair | 80 ps | SS: clk_core -64.7 / 51.8, clk_d2 -23.5 / 30.8, clk_d4 -97.7 / 103.1 (missed), clk_fab -7.8 / 6.6 ps | clock report |
-| Crossing skew per clock pair, after credit | 80 ps | SS: clk_d2 to clk_core 32.5, clk_core to clk_d2 -33.7, clk_core to clk_d4 67.8, clk_d4 to clk_core -55.3 ps; FF at most 43.9 ps | clock report, doc/crossing_skew.rst |
+| Insertion at SS, maximum | 350 ps (clk_core, clk_fab), 420 ps (divided), targets | clk_core 312.4, clk_d2 304.1, clk_d4 331.6 (macros 335.6), clk_fab 339.6 | clock report |
+| Skew within a domain, after credit, every pair | 80 ps | SS: clk_core -64.6 / 51.8, clk_d2 -23.5 / 30.8, clk_d4 -86.8 / 88.1 (missed), clk_fab -7.8 / 6.6 ps | clock report |
+| Crossing skew per clock pair, after credit | 80 ps | SS: clk_d2 to clk_core 32.5, clk_core to clk_d2 -33.7, clk_core to clk_d4 67.7, clk_d4 to clk_core -61.6 ps; FF at most 43.9 ps | clock report, doc/crossing_skew.rst |
 | Port registers in [target - 40 ps, target] at SS | every interface | ahb_ met; tx_, rx_, res_ and sched_ below their bands, 7 of 10 sync_pulse registers below (missed) | clock report |
 | Static IR drop | 2% per rail | VDD 1.57%, VSS 1.82% | sign-off |
 | Power, workload at TT | none given | 34.25 mW (19.93 mW macros, 4.53 mW clock) | sign-off |
 | SLVT share | at most 35% of cells | 21.3% | floorplan check |
 | Outline | 1.6:1, 54% at the floorplan, die at most 35,790 um2 (frozen) | core 233.66 x 146.07 um (1.600), 54.5% at the floorplan, 60.7% placed; die 35,789.5 um2 | floorplan check, sign-off |
 | Instances | about 50,000 (estimate); 110,000 planned, at most 1.5 times that | 112,162 synthesized cells and 6 macros | sign-off |
-| DRC, LVS, routing | clean | 0 violations, 943,968 um of wire | sign-off |
+| DRC, LVS, routing | clean | 0 violations, 943,957 um of wire | sign-off |
 
 The instance count is about twice the first estimate: the RLS engine's four
 exact 32 x 18 complex multiply-accumulate units are about half of it and do
@@ -131,18 +124,18 @@ stores in 28,512 trials).
 
 Each stands in `signoff/pending` with its figure and cause:
 
-- Skew within clk_d4 at SS, -97.7 / 103.1 ps after credit against 80, on
-  the present database (runs/clock_report_mends.txt). Both worst pairs end
-  at `u_rls.acc_lanes[83]`, the one register of a leaf whose delay cell the
-  ECO's clock step moved beside it to mend its clock-pin slew, which made it
-  15.7 ps earlier; the first run of the same netlist, before that move, gave
-  -86.7 / 86.0 ps (runs/rtl_mends_run.rst). A longer delay cell after the
-  move has not been tried. Two attempts on earlier databases missed: a leaf
-  evening on extracted wires (-107.4 ps, runs/eco_loop.rst) and splitting
-  the late divider gates (-87.5 / 92.3 ps, runs/skew_split.rst). The best
-  figure is -82.7 / 84.5 ps on the trunk ECO database.
-- Port-register insertion bands: tx_, rx_, res_ and sched_ lie below their
-  band of 380 to 420 ps and 7 of the 10 sync_pulse registers below 310 ps.
+- Skew within clk_d4 at SS, -86.8 / 88.1 ps after credit against 80, on
+  the present database (runs/clock_report_leaf_arrivals.txt), between a
+  memory's read clock and an RLS lane and between `u_rls.acc_lanes[28]`
+  and `delta_set[25]`. Three attempts missed: a leaf evening on extracted
+  wires (-107.4 ps, runs/eco_loop.rst), splitting the late divider gates
+  (-87.5 / 92.3 ps, runs/skew_split.rst), and giving the leaf delay cells
+  that the ECO's clock step moves back their arrival (this figure,
+  runs/leaf_arrival_run.rst). The best figure is -82.7 / 84.5 ps on the
+  trunk ECO database.
+- Port-register insertion bands: tx_, rx_ (320.9 to 324.2 ps), res_ and
+  sched_ lie below their band of 380 to 420 ps and 7 of the 10 sync_pulse
+  registers below 310 ps.
   Two attempts missed (runs/port_bands.rst). A fix needs a reset flop of
   their own for the port registers and a clk_d2 retiming stage before the
   transmit crossing, both RTL changes.
@@ -153,10 +146,14 @@ Known weaknesses of the flow:
   access point is not known. A second detailed route in the same session
   kept the stopped route's violations, so each try now runs in a session
   of its own with the named nets routed anew (runs/clean_run_final.rst):
-  in the run from the RTL mends the second try of round 1 routed clean.
+  in the present run the second try of round 1 routed clean.
 - The ECO loop's band and leaves steps are off, since both made the clock
-  figures worse once routed. In the run from the RTL mends the loop ran
-  three rounds with changes and ended on a fourth that needed none.
+  figures worse once routed. In the present run the loop ran three rounds
+  with changes and ended on a fourth that needed none.
+- The port step sizes a moved leaf delay cell's second cell without the
+  wire to its register, so it is set one round later: in the present run
+  the five registers end 3.4 ps early to 5.1 ps late of their arrival
+  before the move.
 - The IR drop of 1.82% on VSS leaves little of the 2% limit, and the macro powers
   behind it are estimates from the statement of work.
 
