@@ -22,10 +22,12 @@ acceptance results are beside it in `doc/`.
 project's clock report fails (skew within clk_d4 and the port-register
 bands).
 
-The present database is what `make` builds from a clean checkout:
-synthesis to the routed database as in the clean run of commit 77b819f
-(runs/rtl_mends_run.rst), then the ECO loop, finishing and the views of
-commit f010ee6 (runs/leaf_arrival_run.rst). `make record` on it gave
+The present database is the routed database of the clean run of commit
+77b819f (runs/rtl_mends_run.rst), carried through the ECO loop, finishing
+and the views of commit f010ee6 (runs/leaf_arrival_run.rst). The loop was
+started again from round 1's port step after a fix to that step, keeping
+the clock and electrical steps of its first start, which the fix does not
+touch. A whole run from a clean checkout of this commit has not been made. `make record` on it gave
 SIGNOFF PASS with 28 checks passed, and `make signoff` at commit ea6a06d,
 which compares with that record, gave **SIGNOFF PASS** with 29 checks
 passed, the record among them (not applicable: frozen, antenna, rebuilt,
