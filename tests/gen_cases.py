@@ -1372,7 +1372,7 @@ def run_swap_p():
 
 
 def run_swap_snap():
-    cycles = 1400
+    cycles = 6400
     case = Case("swap_snap", 24, cycles)
     common_setup(case, 24)
     case.streams()
@@ -1405,17 +1405,33 @@ def run_swap_snap():
     case.message(e1 + 4, 80, 0, 208)
     case.message(e1 + 6, 193, 1, 144)
     case.read_status(when=e1 + 520, p=True)
+
+    # a P restart between epochs brings P back to P_INIT. The one update of
+    # the third epoch waits for a P restart requested just before its
+    # snapshot, its residual arrives during that wait, and no swap comes
+    # before its change is due, so the change is applied to the residuals
+    # from estimate 262 on and to the active set that is read at the end
+    case.write(RLS_CONTROL, 0x161)
+    e2 = case.sync(case.clock + 40)
+    case.traffic(e2, e2 + 450)
+    case.message(e2 + 20, boundary, 0, 144)
+    case.write(RLS_CONTROL, 0x161, when=e2 + zero + 1 - WRITE_REACH[1], on_time=True)
+    case.read(RLS_UPDATES, when=e2 + 470)
+    case.read(RLS_DROPPED)
+    case.read_status()
     case.end(case.clock + 4)
 
     def check(case):
-        plans = ([(zero, "applied"), (waiting, "dropped")], [(96, "applied"), (192, "dropped")])
+        plans = ([(zero, "applied"), (waiting, "dropped")], [(96, "applied"), (192, "dropped")],
+                 [(zero, "applied")])
         for n, plan in enumerate(plans):
             updates = [(u.index, u.outcome) for u in case.epochs[n]["result"].trace.updates]
             if updates != plan:
                 raise Ambiguous("%s: epoch %d makes updates %s" % (case.name, n, updates))
             for u in case.epochs[n]["result"].trace.updates:
-                if u.outcome == "dropped" and u.change in (None, model.zero_set(TAPS)):
-                    raise Ambiguous("%s: the update of %d has no change to drop" % (case.name, u.index))
+                if u.change in (None, model.zero_set(TAPS)) and (u.outcome == "dropped" or n == 2):
+                    raise Ambiguous("%s: the update of %d has no change to %s"
+                                    % (case.name, u.index, "drop" if u.outcome == "dropped" else "apply"))
 
     case.checks.append(check)
     return case

@@ -122,6 +122,17 @@ the cycle of its start, kept the update's change, and a bus reset during the
 clk_d4 half's pickup of a write could store a different write (107 corrupt
 stores in 28,512 trials).
 
+An update that waits for a P initialisation can receive its residual
+before it starts; the RLS unit then holds the residual until the start.
+The third epoch of `swap_snap` is the one place in the twelve runs where
+such an update keeps its change (estimate 166, applied from estimate 262
+on): in a copy of the RTL with a print at every update start, run outside
+the repository on all twelve runs, it and the dropped update of 262 in the
+first epoch are the only starts with a held residual. A fault that loses the held residual (the register
+`request_resid` of `sic_rls` never loaded) fails `swap_p` in that epoch
+at the residual of estimate 262, the first that the change alters, and
+passes the other eleven runs.
+
 ## Open items
 
 Each stands in `signoff/pending` with its figure and cause:
